@@ -1,0 +1,39 @@
+{
+  "top": "ocl_sampler",
+  "files": [
+    "rtl/ocl_clock_gate.v",
+    "rtl/ocl_sram_feature.v",
+    "rtl/ocl_sampler.v"
+  ],
+  "inc": ["rtl"],
+  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ocl_lifter_tb",
+    "files": [
+      "rtl/ocl_sram_depth.v",
+      "rtl/ocl_load_unit.v",
+      "rtl/ocl_tile_manager.v",
+      "rtl/ocl_walker.v",
+      "rtl/ocl_projection.v",
+      "rtl/ocl_sample_queue.v",
+      "rtl/ocl_arbiter.v",
+      "rtl/ocl_weight_unit.v",
+      "rtl/ocl_broadcast.v",
+      "rtl/ocl_lifter.v",
+      "tb/ocl_lifter_tb.sv"
+    ],
+    "inc": ["rtl", "tb"],
+    "data": ["tests/cases"],
+    "instance": "dut.u_sampler0",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ocl_model.py",
+  "macros": ["fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ocl_sampler/config.tcl", "sdc": ["constraints/ocl_sampler/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,589 @@
+=====================================
+Leolark-OCL Feature Lifter
+=====================================
+
+1. Design
+=========
+
+Leolark-OCL lifts camera features into voxels for the occupancy head of an
+automotive NPU. The NPU carries two lifters, one for each half of the surround
+camera rig. For each image tile the lifter walks a configured voxel box two
+voxels per cycle, projects each voxel centre through the camera matrix, keeps
+the voxels whose bilinear footprint lies inside the tile and turns each kept
+voxel into one trilinear sample: four pixel corners by two adjacent depth bins,
+features times depth probability. Every sample produces one accumulate request
+at grant time and one 16-channel result a fixed 9 cycles later.
+
+The block (``ocl_lifter``) contains the shared top logic with eight depth banks
+and four identical hardened sampler partitions (``ocl_sampler``,
+``u_sampler0`` to ``u_sampler3``). Each partition holds ``CHANNELS`` of the 16
+INT8 feature channels (planned 4) in eight feature banks and forms the weighted
+sums of its channels.
+
+The levels are listed in the following table.
+
+=========  ===============  =========  ==============  ============  =======================
+Level      Module           Instances  Signal layers   Cells, plan   Macros
+=========  ===============  =========  ==============  ============  =======================
+Top        ``ocl_lifter``   1          M1 to M7        17,000 own    8 x ``fakeram_256x128``
+Partition  ``ocl_sampler``  4          M1 to M5        23,000        8 x ``fakeram7_256x32``
+=========  ===============  =========  ==============  ============  =======================
+
+The ports, the transfer rules and the outcome of every collision are given in
+the interface specification (``doc/interface.rst``). This document gives the
+function, number formats, pipeline, memories, floorplan, clocking and budgets.
+
+2. Clock and Reset
+==================
+
+The block runs on one clock, ``clk``, at 909 ps (1.1 GHz). Setup is signed off
+at the SS corner (0.63 V, 100 C) and hold at SS, TT and FF, with 27 ps setup
+and 8 ps hold uncertainty and 5% on-chip variation derates, early and late.
+The SRAM views are typical only, so they are derated by 10% and every figure
+that rests on them is an estimate.
+
+Reset (``rst_n``) is synchronous and active low. It is captured by a register
+in each level, so the internal reset is asserted in cycle P when ``rst_n`` is
+sampled low at the edge that starts cycle P. The partitions take the block's
+``rst_n`` straight from the pin, so both levels are in reset in the same
+cycles. The two port registers that face another unit across a reset
+(``load_ready`` and the grant register behind ``acc_valid``) take the raw
+``rst_n`` into their next state, so both are low in cycle P.
+
+Every register group with an enable sits behind an ``ocl_clock_gate``, whose
+enable is forced on while the internal reset is asserted. This is needed
+because a synchronous reset cannot reach a register whose clock is off.
+
+The two modes are listed below.
+
+=========  ==========  ===========  ====================================
+Mode       Period      ``scan_en``  Use
+=========  ==========  ===========  ====================================
+``func``   909 ps      0            normal operation
+``shift``  10 ns       1            scan shift through every chain
+=========  ==========  ===========  ====================================
+
+3. Number Formats
+=================
+
+3.1 Notation
+------------
+
+Qm.n is a two's complement number with m integer bits and n fraction bits
+where the type is signed, and an unsigned number otherwise. ``floor`` rounds
+toward minus infinity. All arithmetic below is exact on integers unless a
+shift or a saturation is written.
+
+3.2 Configuration Values
+------------------------
+
+The configuration values are listed in the following table.
+
+=================  =====  ==========  ============================================
+Value              Bits   Format      Meaning
+=================  =====  ==========  ============================================
+``m[r][c]``        32     signed      projection matrix, row r 0 to 2, column c
+                          Q15.16      0 to 3
+``i_min i_max``    8 + 8  unsigned    voxel box along x
+``j_min j_max``    8 + 8  unsigned    voxel box along y
+``k_min k_max``    4 + 4  unsigned    voxel box along z
+``origin_x``       12     unsigned    tile origin column in the image
+``origin_y``       12     unsigned    tile origin row in the image
+``depth_offset``   24     Q8.16       depth of the near edge of bin 0
+``depth_scale``    16     Q4.12       bins per unit of depth
+``weight_shift``   2      unsigned    weight scale, 0 to 3
+=================  =====  ==========  ============================================
+
+Every value is zero after reset.
+
+3.3 Voxel Index
+---------------
+
+A voxel is named by its grid index (i, j, k), with i and j from 0 to 255 and
+k from 0 to 15. Its 20-bit voxel index on ``acc_voxel`` is ``{k, j, i}``.
+
+4. Function
+===========
+
+4.1 Walk
+--------
+
+For each tile the walker visits the box of the tile's configuration in the
+order below, two voxels per slot.
+
+.. code-block:: text
+
+   for k in k_min .. k_max
+     for j in j_min .. j_max
+       for i in i_min, i_min + 2, ... while i <= i_max
+         slot: lane 0 = (i, j, k), lane 1 = (i + 1, j, k) if i + 1 <= i_max
+
+A box with any minimum above its maximum is empty and has no voxel. Every
+tile ends with one mark-only slot with no lane valid, which travels through the
+projection pipeline and the sample queue and tells the arbiter that the tile's
+last sample has passed.
+
+4.2 Projection
+--------------
+
+The projected homogeneous coordinates of voxel (i, j, k) are
+
+.. code-block:: text
+
+   p[r] = m[r][0] * i + m[r][1] * j + m[r][2] * k + m[r][3]      r = 0, 1, 2
+
+as exact 42-bit signed Q25.16 numbers, which cannot overflow. The walker forms
+them by adding matrix columns to running sums, which gives the same exact
+values. ``p[2]`` is the depth.
+
+The tile-relative numerators are
+
+.. code-block:: text
+
+   q_x = p[0] - origin_x * p[2]
+   q_y = p[1] - origin_y * p[2]
+
+4.3 Keep Rule
+-------------
+
+A voxel is kept when all of the following hold.
+
+#. The depth is in range: ``0 < p[2] < 2^24`` (below 256.0 in Q8.16).
+#. The bilinear base pixel lies in columns 0 to 62 and rows 0 to 14 of the tile:
+   ``0 <= q_x < 63 * p[2]`` and ``0 <= q_y < 15 * p[2]``.
+#. The bin pair lies in bins 0 to 31: ``0 <= z < 496``, with
+   ``z = floor((p[2] - depth_offset) * depth_scale / 2^24)``.
+
+Tiles step by 63 columns and 15 rows and overlap by one pixel, so every voxel
+whose bilinear footprint lies in the image is kept by exactly one tile of a
+camera. A voxel whose base pixel lies in the last column or row of a tile
+belongs to the next tile. A voxel whose base pixel lies in the last column or
+row of the image has no right or lower neighbour and is kept by no tile.
+
+4.4 Sample Coordinates
+----------------------
+
+For a kept voxel the coordinates below are formed.
+
+.. code-block:: text
+
+   u  = floor(64 * q_x / p[2])          0 .. 4031
+   v  = floor(64 * q_y / p[2])          0 .. 959
+   xb = u >> 6      fx = u & 63         base column 0..62, fraction Q0.6
+   yb = v >> 6      fy = v & 63         base row 0..14, fraction Q0.6
+   b  = z >> 4      fz = z & 15         base bin 0..30, fraction Q0.4
+
+The four corners are (xb + dx, yb + dy) with dx, dy in {0, 1}. Corner number
+``c = 2 * dy + dx`` is used for every corner-ordered field.
+
+4.5 Weights
+-----------
+
+Each corner's weight folds the bilinear and the depth weight into 8 bits.
+``D[c][n]`` is the 4-bit depth code of bin n at corner c.
+
+.. code-block:: text
+
+   bx[0] = 64 - fx      bx[1] = fx
+   by[0] = 64 - fy      by[1] = fy
+   bilinear[c] = bx[dx] * by[dy]                              0 .. 4096
+   depth[c]    = D[c][b] * (16 - fz) + D[c][b + 1] * fz       0 .. 240
+   w[c] = min(255, (bilinear[c] * depth[c] + 2^(11 - s)) >> (12 - s))
+
+with ``s = weight_shift``. At ``s = 0`` a weight of 256 would be 1.0 and the
+weights of one sample add up to at most about 240. Each step of ``s`` doubles
+the weight scale, so that a camera whose depth codes are small can use the
+whole 8-bit range. Weights saturate at 255.
+
+4.6 Weighted Sums
+-----------------
+
+For each channel ``ch`` of a sample, with ``F[c][ch]`` the signed INT8 feature
+of corner c,
+
+.. code-block:: text
+
+   sum[ch]    = F[0][ch] * w[0] + F[1][ch] * w[1] + F[2][ch] * w[2] + F[3][ch] * w[3]
+   result[ch] = min(32767, max(-32768, sum[ch]))
+
+Each product fits 16 bits and the sum 18 bits. The result is the saturated
+16-bit sum. Saturation is reached only with ``weight_shift`` above 0.
+
+5. Memories
+===========
+
+5.1 Bank Mapping
+----------------
+
+Both kinds of bank use the same pixel interleave. Tile pixel (x, y), x from 0
+to 63 and y from 0 to 15, of tile buffer ``buf`` lies in
+
+.. code-block:: text
+
+   bank    = {y[0], x[1:0]}                 0 .. 7
+   address = {buf, y[3:1], x[5:2]}          0 .. 255
+
+The four corners of one sample always lie in four different banks, since
+x and x + 1 differ in ``x[1:0]`` and y and y + 1 differ in ``y[0]``. The
+corner banks of a sample follow from its base bank ``{yb[0], xb[1:0]}`` alone:
+corner (dx, dy) is in bank ``{yb[0] ^ dy, xb[1:0] + dx}``.
+
+5.2 Macros
+----------
+
+The memories are listed below. Every macro sits behind a wrapper
+(``ocl_sram_depth``, ``ocl_sram_feature``) that also holds its clock gate, and
+every bank's clock is gated off in cycles with no access.
+
+==================  =====================  =====  ============================  ===============
+Memory              Macro                  Count  Word                          Size (um)
+==================  =====================  =====  ============================  ===============
+Depth bank          ``fakeram_256x128``    8      32 bins x 4 bits of a pixel   16.72 x 84.0
+Feature bank        ``fakeram7_256x32``    8 x 4  CHANNELS x 8 bits of a pixel  8.36 x 42.0
+==================  =====================  =====  ============================  ===============
+
+Each macro has one read-write port with every signal pin on its left edge on
+M4. Depth code n of a pixel is bits ``4n+3:4n`` of its depth word, and local
+channel ``ch`` is bits ``8ch+7:8ch`` of its feature word.
+
+6. Tiles and Loading
+====================
+
+6.1 Tile Buffers
+----------------
+
+The two tile buffers each hold one 64 x 16 pixel tile in every bank and one
+configuration slot. A buffer moves through the states below.
+
+===========  ==========================================================  ===========
+State        Entered when                                                Next
+===========  ==========================================================  ===========
+EMPTY        reset, or the arbiter consumes the tile's end mark          LOADING
+LOADING      a tile-origin packet is accepted for this buffer            READY
+READY        the 512th pixel beat of the tile is accepted                SAMPLING
+SAMPLING     the walker starts the tile                                  EMPTY
+===========  ==========================================================  ===========
+
+Tiles are loaded into the buffers alternately and walked in the order in which
+they were loaded. The walker starts a READY tile while the previous tile's
+samples are still draining, since every sample carries its buffer bit.
+
+6.2 Configuration Staging
+-------------------------
+
+Configuration packets are written into one staging set, which keeps its values
+until it is written again. When a tile-origin packet is accepted, the whole
+staging set, with the new origin, is copied into the configuration slot of the
+buffer that the tile opens. A packet that is not sent again therefore keeps its
+last value for every later tile, and a packet accepted after a tile-origin
+packet affects only later tiles. After reset every staging value is zero.
+
+6.3 Load Beats
+--------------
+
+A pixel beat ``k`` of an open tile (k = 0 to 511) carries column ``k mod 64``
+of row pair ``r = k div 64``, pixel 0 in row ``2r`` and pixel 1 in row
+``2r + 1``. It writes banks ``{0, x[1:0]}`` and ``{1, x[1:0]}`` at address
+``{buf, r, x[5:2]}`` in the depth banks and in the feature banks of every
+partition.
+
+A beat accepted in cycle t enters the arbiter in cycle t + 1, reserves its two
+banks there, and is written to the depth banks at G = t + 2 and to the feature
+banks at G + 3. Every partition holds its 64-bit feature slice of each beat for
+the five cycles from the pin to the bank. Reads and writes pass the same
+stages, so their order at the banks is their order at the arbiter.
+
+7. Sample Queue and Arbiter
+===========================
+
+7.1 Sample Queue
+----------------
+
+Kept samples enter a first-in first-out queue of 16 entries in walk order, lane
+0 before lane 1. A mark-only slot enters as one mark entry. When the queue
+cannot take two more entries, a registered stall freezes the walker and the
+whole projection pipeline by gating their clock, so no entry is ever lost. The
+depth of 16 is set by the sustained rate in section 13.
+
+Each entry carries its voxel index, buffer bit, base bank, the four corner
+addresses, ``fx``, ``fy``, ``b``, ``fz`` and its buffer's ``weight_shift``.
+
+7.2 Issue
+---------
+
+In each cycle the arbiter looks at the two oldest entries, head 0 and head 1,
+and issues in order.
+
+#. A mark at head 0 is consumed alone. Its buffer becomes EMPTY.
+#. Head 0 issues on lane 0 unless one of its banks is reserved by the load beat
+   in the arbiter, or the tile-gap rule below holds it.
+#. Head 1 issues on lane 1 only when head 0 issues, head 1 is a sample, and
+   each of its banks is either unused by head 0 and unreserved, or used by
+   head 0 at the same address, in which case the two reads merge.
+#. A head that does not issue stays at the head and is tried again in the next
+   cycle. It is never dropped.
+
+The bank check uses only pairwise compares of precomputed banks and addresses,
+so the decision closes in one cycle.
+
+7.3 Tile Gap
+------------
+
+Two tiles can keep the same voxel (the views of neighbouring cameras overlap),
+and the voxel buffer reads a voxel at grant time and writes it when the result
+arrives. The arbiter therefore grants the first sample after a mark no earlier
+than 10 cycles after the last sample grant before the mark. Within one tile a
+voxel is walked once, so any two requests for one voxel are at least 10 cycles
+apart, one more than the result latency. This costs at most 10 cycles a tile.
+
+8. Pipeline and Latency
+=======================
+
+The arbiter decides in cycle A and the grant register drives the request in
+cycle G = A + 1. The stages after the grant are listed below.
+
+======  ======================================================  ===========================================
+Cycle   Top                                                     Partition
+======  ======================================================  ===========================================
+G       grant register, ``acc_valid``, ``acc_voxel``;
+        depth bank commands set up
+G+1     depth read; two bin-pair selects at each bank
+G+2     depth crossbar, depth interpolation;
+        bank commands and corner bits launched
+G+3     bilinear product and 8-bit weight                       bank command register; feature bank access
+G+4     weight broadcast                                        feature read and crossbar
+G+5                                                             products
+G+6                                                             two pair sums
+G+7                                                             final sum and saturation
+G+8                                                             result port register at the south edge
+G+9                                                             ``res_data`` valid
+======  ======================================================  ===========================================
+
+The result latency is therefore 9 cycles, three fewer than the 12 that the
+voxel buffer allows. A beat's depth write follows the same slots: its depth
+bank write is at G and its feature bank write at G + 3.
+
+9. Sampler Partition
+====================
+
+Each partition contains the feature write path (its slice of each beat, held
+for the fixed write delay), the eight feature banks, the bank-to-corner
+crossbar, one multiply and four-corner sum for each of its channels and both
+samples, and the result port registers at its south edge. It takes every
+command from the top on registers at its inner edge and drives every result
+from a register at its south edge. Its port list is in the interface
+specification.
+
+The size is set by ``CHANNELS``. The bank word is ``8 * CHANNELS`` bits, the
+load width ``64 * CHANNELS + 256``, the result width ``128 * CHANNELS``. The
+accepted range is 3 to 6. A value of 5 or 6 needs a wider macro than the
+platform's 256 x 32, so the chosen value and the cell count that set it are
+recorded in the runs.
+
+10. Floorplan
+=============
+
+10.1 Strip
+----------
+
+The block is a strip about 540 x 135 um (4:1), set by the image backbone to
+the north and the voxel buffer to the south. From west to east it holds
+partition 0 and partition 1 (placed MY), the centre with the depth banks and
+top logic, and partition 2 and partition 3 (placed R0). The channel between
+two partitions of one side is at most 10 um wide.
+
+The main sizes are derived below.
+
+===============================  ==============================================  ===========
+Quantity                         Derivation                                      Value
+===============================  ==============================================  ===========
+Partition height                 strip height less 2 um margins                  131 um
+Partition width                  area at 52% utilization over height             85 um
+Depth bank row width             8 x 16.72 um                                    133.8 um
+Centre width                     bank row plus four 10 um pin channels           175 um
+Strip width                      4 x 85 + 2 x 10 + 175, rounded                  540 um
+Feature bank area                8 x 8.36 x 42.0 um2                             2,809 um2
+===============================  ==============================================  ===========
+
+10.2 Partition
+--------------
+
+The eight feature banks stand in two rows of two facing pairs at the
+partition's outer side, one row at the north edge and one at the south. Each
+facing pair shares one pin channel. The crossbar and multipliers fill the
+inner 40 um and the band between the rows, and the result registers sit along
+the inner part of the south edge. The pins are at the inner edge (clock,
+reset, scan enable, commands, corner bits and weights, in its lower 45 um),
+the north edge (``feature_data``) and the south edge (``result_data``,
+``scan_out``). One abstract serves all four instances.
+
+10.3 Centre
+-----------
+
+The eight depth banks stand in one row along the north edge of the centre as
+four facing pairs. Each pair holds two banks of one row parity, and its two
+bin-pair selects sit in its pin channel, so 16 bits a lane leave each bank,
+not 128. The depth banks block M1 to M4 over the top 84 um of the centre. The
+arbiter, walker, projection and weight unit fill the band below the banks,
+with the request registers at the south edge. The broadcast leaves the band
+west and east, reaches partitions 1 and 2 directly, and reaches partitions 0
+and 3 over them on M6 and M7, with repeaters in the 10 um channels.
+
+11. Clock, Scan and Power
+=========================
+
+The top builds one tree from ``clk``. Partition clock pins are balanced against
+the partition's own insertion delay from its timing view, and SRAM clock pins
+are taken off the macro tree and joined to the register tree. Registers on port
+paths stay within 5% of the period of the mean arrival.
+
+Scan is full. Every flop is mapped to a plain flip-flop and swapped for
+``SDFHx1`` by the project's own script, and the scan flops have no
+asynchronous reset, hence the synchronous reset. Each partition has four
+chains and the top eight, 24 at the block's ports, stitched by placement.
+
+Each partition has M1 and M2 rails and M5 straps, which are its supply pins;
+its banks join the M5 straps from their M4 pins. The top has an M8 and M9 mesh
+that reaches the partitions' M5 straps, the depth banks and its own rails. The
+static drop is at most 3% per rail in total, shared as 0.8% in the partition
+and 2.2% in the top, because the drops of the two levels add. The grids are
+sized for the macro powers below, in which the required figure is added to the
+view's own 1.345 pJ a clock edge.
+
+=====================  =================  ==================  ==================
+Macro                  Required           View, every cycle   Sized for
+=====================  =================  ==================  ==================
+``fakeram7_256x32``    1.5 mW             3.1 mW              4.6 mW
+``fakeram_256x128``    4.0 mW             3.1 mW              7.1 mW
+=====================  =================  ==================  ==================
+
+Flops and clock buffers are LVT. SLVT is used on critical paths, at most 32%
+of cells.
+
+12. Timing Budgets
+==================
+
+The block budgets are listed below. They count from the mean clock arrival at
+the port registers, in ``func``.
+
+=========================  =========  ==========
+Port group                 Direction  Budget
+=========================  =========  ==========
+``load_*``, ``rst_n``      in         410 ps
+``load_ready``             out        455 ps
+``acc_valid acc_voxel``    out        500 ps
+``res_data``               out        365 ps
+``scan_in scan_out``       in, out    2.5 ns in ``shift``
+=========================  =========  ==========
+
+The partition has one budget set for its inner and outer instances, since one
+abstract serves all four. Its first values follow from the stage plan: a top
+register launches every command and weight input, and a partition register
+drives every result output, so each crossing gets the share of the period
+below. ``feature_data`` and ``rst_n`` come straight from block pins, so they
+inherit the block's 410 ps and the wire from the pin.
+
+=========================  =========  ==========  =================================================
+Partition port             Direction  Budget      Derivation
+=========================  =========  ==========  =================================================
+``bank_* sample_*``        in         500 ps      top register and up to 250 um of buffered wire
+``feature_data``           in         480 ps      block budget 410 ps and 70 ps of wire
+``rst_n``                  in         560 ps      block budget 410 ps and 150 ps to the outer copy
+``result_data``            out        420 ps      block budget 365 ps and 55 ps of wire to the pin
+``scan_in scan_out``       in, out    2.5 ns      ``shift`` only
+=========================  =========  ==========  =================================================
+
+After the first flat timing with extracted parasitics across both levels, the
+partition is rebudgeted once and closed again. The budget record keeps, for
+every port group, the budget before and after and the flat arrival in each of
+the four instances.
+
+13. Sustained Rate
+==================
+
+The sustained rate is measured on the three-camera workload: three cameras
+60 degrees apart over one half of the rig, each with a 127 x 31 pixel feature
+map in four tiles and a 70 degree horizontal field of view, over a 64 x 64 x 8
+grid of 0.5 m voxels, with 32 depth bins 1 m apart. Each tile's box is the
+grid-clipped bounding box of its frustum. The load source streams without
+gaps and nothing stalls the results. The rate is counted in voxels walked per
+1,000 cycles from the first tile-origin beat to the last request, and the goal
+is at least 1,500.
+
+The workload walks 49,456 voxels and keeps 15,102. The cycle model of the
+reference model (``python3 model/ocl_model.py rate``, described in
+``doc/model.rst``) gives the rates below, before the arbiter RTL was written.
+The walker alone caps the rate at 1,920, because odd box widths leave lane 1
+empty at the end of every row.
+
+===========  ========================  ===========================
+Queue depth  With load writes          Without load writes
+===========  ========================  ===========================
+8            1,762                     1,865
+16           1,821                     1,919
+===========  ========================  ===========================
+
+The queue has 16 entries, as planned. Only 31% of the walked voxels are kept
+in this workload, so the arbiter seldom limits the rate, and a denser workload
+would score lower. The longest tile load span is 512 cycles in every case.
+
+14. Units
+=========
+
+14.1 Top Units
+--------------
+
+The top contains the units below, in data-flow order. Each is one module.
+
+=====================  ==========================  ====================================================
+Unit                   Module                      Function
+=====================  ==========================  ====================================================
+Load unit              ``ocl_load_unit``           input register, packet decode, staging set, beat
+                                                   count and column, load write reservation
+Tile manager           ``ocl_tile_manager``        buffer states and slots, ``load_ready``, tile start
+Walker                 ``ocl_walker``              box walk, running sums of the matrix columns
+Projection             ``ocl_projection``          origin offset, keep rule, dividers, bin, record
+Sample queue           ``ocl_sample_queue``        16-entry queue, registered stall
+Conflict arbiter       ``ocl_arbiter``             issue, merge, replay, reservation, tile gap,
+                                                   grant register and bank commands
+Weight unit            ``ocl_weight_unit``         depth banks, bin-pair selects, depth crossbar,
+                                                   interpolation, bilinear product, weights
+Broadcast              ``ocl_broadcast``           command and weight registers toward each side
+=====================  ==========================  ====================================================
+
+14.2 Sample Record
+------------------
+
+A kept sample travels from the projection to the weight unit as one record,
+laid out as below (``rtl/ocl_defs.vh``). A mark carries only its buffer bit.
+
+==============  ========  ======================================================
+Field           Bits      Content
+==============  ========  ======================================================
+voxel           19:0      voxel index ``{k, j, i}``
+buffer          20        tile buffer
+bank            23:21     base bank ``{yb[0], xb[1:0]}``
+address         55:24     ``[24+8c+7:24+8c]`` is the bank address of corner c
+fx              61:56     column fraction
+fy              67:62     row fraction
+bin             72:68     base bin b
+fz              76:73     bin fraction
+weight_shift    78:77     the buffer's weight shift
+==============  ========  ======================================================
+
+14.3 Unit Handshakes
+--------------------
+
+The walker and projection form one pipeline that freezes as a whole while the
+queue's registered ``stall`` is high. The queue takes the projection's output
+slot in every cycle in which ``stall`` is low and ignores it otherwise, so a
+slot presented during a stall is taken in the first cycle after it. A slot
+holds up to two kept samples (lane 0 first) or one mark. The queue raises
+``stall`` when fewer than two entries would be free, so it never overflows.
+
+The tile manager starts a tile with a one-cycle ``tile_start`` while the
+walker is idle and ``stall`` is low, with the buffer's configuration slot on
+its outputs in that cycle. The arbiter's grant register holds, in cycle G, the
+bank commands of the eight depth banks (enable, write, address), the two lanes'
+valid bits and records, and the depth fields of a load beat being written.
+The weight unit and the broadcast take everything from that register.
