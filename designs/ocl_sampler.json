@@ -3,11 +3,24 @@
   "files": [
     "rtl/ocl_clock_gate.v",
     "rtl/ocl_sram_feature.v",
+    "rtl/ocl_sampler_lane.v",
     "rtl/ocl_sampler.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ocl_lifter_tb",
     "files": [
@@ -23,17 +36,37 @@
       "rtl/ocl_lifter.v",
       "tb/ocl_lifter_tb.sv"
     ],
-    "inc": ["rtl", "tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_sampler0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ocl_model.py",
-  "macros": ["fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ocl_sampler/config.tcl", "sdc": ["constraints/ocl_sampler/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ocl_sampler/config.tcl",
+    "sdc": [
+      "constraints/ocl_sampler/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -10,13 +10,43 @@ file mkdir $out_dir/reports
 
 suppress_message STA 1212
 
-# Timing views at the slow corner
-foreach lib $liberty(ss) {
+# Timing views of one corner, the slow one unless named
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "ss"}]
+foreach lib $liberty($corner) {
   read_liberty $lib
 }
 foreach macro $macro_names {
   read_liberty $library_dir/$macro.lib
 }
 foreach {block view} $block_views {
-  read_liberty [string map {CORNER ss} $view]
+  read_liberty [string map [list CORNER $corner] $view]
+}
+
+# Constraints
+# A constraint that matches nothing stops the stage.
+proc read_constraints {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|no valid objects)} $messages]
+  if {$unmatched} {
+    error "$file: $unmatched constraints match nothing"
+  }
+}
+
+# Supplies
+# Every instance must sit on both supply nets.
+proc check_supplies {} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected} {
+    error "$unconnected supply pins are unconnected"
+  }
 }

@@ -22,19 +22,7 @@ pdngen
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# Every instance must sit on both supplies, and both nets must reach their pins.
-set unconnected 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
-      incr unconnected
-    }
-  }
-}
-if {$unconnected} {
-  error "$unconnected supply pins are unconnected"
-}
+check_supplies
 check_power_grid -net VDD -floorplanning -error_file $out_dir/reports/pdn_vdd.rpt
 check_power_grid -net VSS -floorplanning -error_file $out_dir/reports/pdn_vss.rpt
 

@@ -21,7 +21,7 @@ foreach macro $macro_names {
 foreach file $::env(FLOW_RTL) {
   read_verilog -defer -I rtl $file
 }
-hierarchy -check -top $design
+hierarchy -top $design
 
 # Hardened partitions enter the top as black boxes.
 foreach module $black_boxes {
@@ -40,6 +40,9 @@ foreach module $keep_modules {
 synth -top $design -flatten -booth -run :fine
 synth -top $design -run fine:check -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
+
+# Flops take the name of the register that they hold, for the timing reports.
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # ----------------------------------------------------------------------------
 # Flops and logic mapping

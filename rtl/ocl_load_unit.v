@@ -76,7 +76,10 @@ module ocl_load_unit (
   wire [127:0] word_a      = beat_depth[127:0];
   wire [2:0]   packet_type = beat_depth[130:128];
 
-  wire accept        = beat_valid & beat_ready & ~reset;
+  // The internal reset is left out of accept to keep it off the arbiter's
+  // decision. Every register fed from here has reset priority, and the grant
+  // register masks the reservation in a reset cycle.
+  wire accept        = beat_valid & beat_ready;
   wire config_accept = accept & beat_config;
   wire pixel_accept  = accept & ~beat_config;
 
@@ -191,8 +194,18 @@ module ocl_load_unit (
   // --------------------------------------------------------------------------
 
   // Beat k holds column k[5:0] of row pair k[8:6]. Pixel 0 goes to bank
-  // {0, x[1:0]} and pixel 1 to bank {1, x[1:0]}, at one address.
-  wire [3:0] column_bank = {3'b0, beat_write} << beat_count[1:0];
+  // {0, x[1:0]} and pixel 1 to bank {1, x[1:0]}, at one address. The open
+  // window and the column are registered from the next state, so that each
+  // mask bit is one gate from registers at the start of the arbiter's cycle.
+  reg       write_window;
+  reg [3:0] write_column;
+
+  always @(posedge clk) begin
+    write_window <= load_ready & tile_open_next;
+    write_column <= 4'b0001 << beat_count_next[1:0];
+  end
+
+  wire [3:0] column_bank = {4{beat_valid & ~beat_config & write_window}} & write_column;
 
   assign write_mask    = {column_bank, column_bank};
   assign write_address = {load_buffer, beat_count[8:6], beat_count[5:2]};

@@ -107,53 +107,84 @@ module ocl_sample_queue (
   // Ring
   // --------------------------------------------------------------------------
 
-  reg  [BODY-1:0]       read_point;
-  reg  [BODY-1:0]       write_point;
-  reg  [3:0]            body_count;
-  wire [BODY*ENTRY-1:0] body;
+  // Ring places alternate between an even and an odd half of seven entries,
+  // so the two entries written or read in one cycle always lie in different
+  // halves. Each half then needs one write source and one seven-way read.
+  localparam HALF = BODY / 2;
 
-  wire [BODY-1:0] read_point1  = {read_point[BODY-2:0], read_point[BODY-1]};
-  wire [BODY-1:0] read_point2  = {read_point[BODY-3:0], read_point[BODY-1:BODY-2]};
-  wire [BODY-1:0] write_point1 = {write_point[BODY-2:0], write_point[BODY-1]};
-  wire [BODY-1:0] write_point2 = {write_point[BODY-3:0], write_point[BODY-1:BODY-2]};
+  reg  [HALF-1:0] even_read;
+  reg  [HALF-1:0] odd_read;
+  reg  [HALF-1:0] even_write;
+  reg  [HALF-1:0] odd_write;
+  reg             read_odd;
+  reg             write_odd;
+  reg  [3:0]      body_count;
+
+  wire [HALF-1:0] even_read_next  = {even_read[HALF-2:0], even_read[HALF-1]};
+  wire [HALF-1:0] odd_read_next   = {odd_read[HALF-2:0], odd_read[HALF-1]};
+  wire [HALF-1:0] even_write_next = {even_write[HALF-2:0], even_write[HALF-1]};
+  wire [HALF-1:0] odd_write_next  = {odd_write[HALF-2:0], odd_write[HALF-1]};
+
+  wire even_push = (push == 2'd2) | ((push == 2'd1) & ~write_odd);
+  wire odd_push  = (push == 2'd2) | ((push == 2'd1) & write_odd);
+
+  wire [ENTRY-1:0] even_data = write_odd ? incoming1 : incoming0;
+  wire [ENTRY-1:0] odd_data  = write_odd ? incoming0 : incoming1;
+
+  wire [HALF*ENTRY-1:0] even_body;
+  wire [HALF*ENTRY-1:0] odd_body;
 
   genvar slot;
   generate
-    for (slot = 0; slot < BODY; slot = slot + 1) begin : g_body
-      wire             entry_clk;
-      reg  [ENTRY-1:0] entry;
+    for (slot = 0; slot < HALF; slot = slot + 1) begin : g_body
+      wire             even_clk;
+      wire             odd_clk;
+      reg  [ENTRY-1:0] even_entry;
+      reg  [ENTRY-1:0] odd_entry;
 
-      wire write_first  = write_point[slot] & (push != 2'd0);
-      wire write_second = write_point1[slot] & (push == 2'd2);
-
-      ocl_clock_gate u_gate (
+      ocl_clock_gate u_even_gate (
         .clk       (clk),
         .reset     (reset),
-        .enable    (write_first | write_second),
+        .enable    (even_push & even_write[slot]),
         .scan_en   (scan_en),
-        .gated_clk (entry_clk)
+        .gated_clk (even_clk)
       );
 
-      always @(posedge entry_clk)
-        entry <= write_point[slot] ? incoming0 : incoming1;
+      ocl_clock_gate u_odd_gate (
+        .clk       (clk),
+        .reset     (reset),
+        .enable    (odd_push & odd_write[slot]),
+        .scan_en   (scan_en),
+        .gated_clk (odd_clk)
+      );
 
-      assign body[ENTRY*slot +: ENTRY] = entry;
+      always @(posedge even_clk)
+        even_entry <= even_data;
+
+      always @(posedge odd_clk)
+        odd_entry <= odd_data;
+
+      assign even_body[ENTRY*slot +: ENTRY] = even_entry;
+      assign odd_body[ENTRY*slot +: ENTRY]  = odd_entry;
     end
   endgenerate
 
-  // The two oldest ring entries, read through one-hot pointers
-  reg [ENTRY-1:0] body_first;
-  reg [ENTRY-1:0] body_second;
+  // Oldest entry of each half, read through one-hot pointers
+  reg [ENTRY-1:0] even_oldest;
+  reg [ENTRY-1:0] odd_oldest;
   integer         i;
 
   always @* begin
-    body_first  = {ENTRY{1'b0}};
-    body_second = {ENTRY{1'b0}};
-    for (i = 0; i < BODY; i = i + 1) begin
-      body_first  = body_first  | ({ENTRY{read_point[i]}}  & body[ENTRY*i +: ENTRY]);
-      body_second = body_second | ({ENTRY{read_point1[i]}} & body[ENTRY*i +: ENTRY]);
+    even_oldest = {ENTRY{1'b0}};
+    odd_oldest  = {ENTRY{1'b0}};
+    for (i = 0; i < HALF; i = i + 1) begin
+      even_oldest = even_oldest | ({ENTRY{even_read[i]}} & even_body[ENTRY*i +: ENTRY]);
+      odd_oldest  = odd_oldest  | ({ENTRY{odd_read[i]}}  & odd_body[ENTRY*i +: ENTRY]);
     end
   end
+
+  wire [ENTRY-1:0] body_first  = read_odd ? odd_oldest : even_oldest;
+  wire [ENTRY-1:0] body_second = read_odd ? even_oldest : odd_oldest;
 
   wire [71:0] first_view  = bank_view(body_first[REC_WIDTH-1:0]);
   wire [71:0] second_view = bank_view(body_second[REC_WIDTH-1:0]);
@@ -162,98 +193,68 @@ module ocl_sample_queue (
   // Head refill
   // --------------------------------------------------------------------------
 
-  // Entries that stay at the head after the pop keep their order. Free head
-  // places are filled from the ring, never from the slot of this cycle, so the
-  // pop decision reaches only the final selects.
-  wire [1:0] head_count = {1'b0, head0_valid} + {1'b0, head1_valid};
-  wire [1:0] pop        = mark_taken ? 2'd1 : {1'b0, issue0} + {1'b0, issue1};
-  wire [1:0] kept       = head_count - pop;
+  // Entries that stay at the head after the pop keep their order, and free
+  // head places are filled from the ring, never from the slot of this cycle.
+  // The next heads are formed for each pop count from registers alone, and
+  // the pop selects one of them in the last two mux levels. A head with no
+  // entry keeps its old contents, so the grant register never sees an unknown
+  // record.
+  localparam HEAD = ENTRY + 72;
+
+  reg  [HEAD-1:0] head0_word;
+  reg  [HEAD-1:0] head1_word;
+
+  wire [HEAD-1:0] first_word  = {body_first, first_view};
+  wire [HEAD-1:0] second_word = {body_second, second_view};
 
   wire body_one = body_count != 4'd0;
   wire body_two = body_count > 4'd1;
 
-  reg  [1:0] moved;
-  reg        next0_valid;
-  reg        next1_valid;
-  reg  [1:0] next0_source;
-  reg  [1:0] next1_source;
+  wire [HEAD-1:0] first_or_head0  = body_one ? first_word : head0_word;
+  wire [HEAD-1:0] first_or_head1  = body_one ? first_word : head1_word;
+  wire [HEAD-1:0] second_or_head1 = body_two ? second_word : head1_word;
 
-  // Sources: 0 head 0, 1 head 1, 2 first ring entry, 3 second ring entry
-  always @* begin
-    case (kept)
-      2'd2: begin
-        moved        = 2'd0;
-        next0_valid  = 1'b1;
-        next1_valid  = 1'b1;
-        next0_source = 2'd0;
-        next1_source = 2'd1;
-      end
-      2'd1: begin
-        moved        = {1'b0, body_one};
-        next0_valid  = 1'b1;
-        next1_valid  = body_one;
-        next0_source = (pop == 2'd0) ? 2'd0 : 2'd1;
-        next1_source = 2'd2;
-      end
-      default: begin
-        moved        = {body_two, body_one & ~body_two};
-        next0_valid  = body_one;
-        next1_valid  = body_two;
-        next0_source = 2'd2;
-        next1_source = 2'd3;
-      end
-    endcase
-  end
+  // Nothing popped
+  wire [HEAD-1:0] stay0       = head0_valid ? head0_word : first_or_head0;
+  wire [HEAD-1:0] stay1       = head1_valid ? head1_word : (head0_valid ? first_or_head1 : second_or_head1);
+  wire            stay0_valid = head0_valid | body_one;
+  wire            stay1_valid = head1_valid | (head0_valid ? body_one : body_two);
+
+  // One popped
+  wire [HEAD-1:0] shift0       = head1_valid ? head1_word : first_or_head0;
+  wire [HEAD-1:0] shift1       = head1_valid ? first_or_head1 : second_or_head1;
+  wire            shift0_valid = head1_valid | body_one;
+  wire            shift1_valid = head1_valid ? body_one : body_two;
+
+  // Both popped: first_or_head0 and second_or_head1, valid with the ring
+
+  wire pop_none = ~issue0 & ~mark_taken;
+  wire pop_two  = issue1;
 
   always @(posedge clk) begin
     if (reset) begin
       head0_valid <= 1'b0;
       head1_valid <= 1'b0;
+      head0_word  <= {HEAD{1'b0}};
+      head1_word  <= {HEAD{1'b0}};
     end else begin
-      head0_valid <= next0_valid;
-      head1_valid <= next1_valid;
+      head0_valid <= pop_two ? body_one : (pop_none ? stay0_valid : shift0_valid);
+      head1_valid <= pop_two ? body_two : (pop_none ? stay1_valid : shift1_valid);
+      head0_word  <= pop_two ? first_or_head0 : (pop_none ? stay0 : shift0);
+      head1_word  <= pop_two ? second_or_head1 : (pop_none ? stay1 : shift1);
     end
   end
 
-  // Head data is cleared by reset and loaded only with a valid entry, so the
-  // grant register never sees an unknown record.
-  always @(posedge clk) begin
-    if (reset) begin
-      head0_mark    <= 1'b0;
-      head0_record  <= {REC_WIDTH{1'b0}};
-      head0_banks   <= 8'b0;
-      head0_address <= 64'b0;
-    end else if (next0_valid & (next0_source == 2'd1)) begin
-      head0_mark    <= head1_mark;
-      head0_record  <= head1_record;
-      head0_banks   <= head1_banks;
-      head0_address <= head1_address;
-    end else if (next0_valid & (next0_source == 2'd2)) begin
-      head0_mark    <= body_first[ENTRY-1];
-      head0_record  <= body_first[REC_WIDTH-1:0];
-      head0_banks   <= first_view[7:0];
-      head0_address <= first_view[71:8];
-    end
+  always @* begin
+    {head0_mark, head0_record, head0_address, head0_banks} = head0_word;
+    {head1_mark, head1_record, head1_address, head1_banks} = head1_word;
   end
 
-  always @(posedge clk) begin
-    if (reset) begin
-      head1_mark    <= 1'b0;
-      head1_record  <= {REC_WIDTH{1'b0}};
-      head1_banks   <= 8'b0;
-      head1_address <= 64'b0;
-    end else if (next1_valid & (next1_source == 2'd2)) begin
-      head1_mark    <= body_first[ENTRY-1];
-      head1_record  <= body_first[REC_WIDTH-1:0];
-      head1_banks   <= first_view[7:0];
-      head1_address <= first_view[71:8];
-    end else if (next1_valid & (next1_source == 2'd3)) begin
-      head1_mark    <= body_second[ENTRY-1];
-      head1_record  <= body_second[REC_WIDTH-1:0];
-      head1_banks   <= second_view[7:0];
-      head1_address <= second_view[71:8];
-    end
-  end
+  // Ring entries moved to the head
+  wire [1:0] ring_pair  = {body_two, body_one & ~body_two};
+  wire [1:0] stay_move  = head1_valid ? 2'd0 : (head0_valid ? {1'b0, body_one} : ring_pair);
+  wire [1:0] shift_move = head1_valid ? {1'b0, body_one} : ring_pair;
+  wire [1:0] moved      = pop_two ? ring_pair : (pop_none ? stay_move : shift_move);
 
   // --------------------------------------------------------------------------
   // Pointers, fill and stall
@@ -261,34 +262,39 @@ module ocl_sample_queue (
 
   // The stall compares are formed for each pop count and the pop selects one,
   // which keeps the decision off the adder.
-  wire [4:0] fill = {3'b0, head_count} + {1'b0, body_count} + {3'b0, push};
+  wire [4:0] fill = {4'b0, head0_valid} + {4'b0, head1_valid} + {1'b0, body_count} + {3'b0, push};
 
   always @(posedge clk) begin
     if (reset) begin
-      read_point  <= {{BODY-1{1'b0}}, 1'b1};
-      write_point <= {{BODY-1{1'b0}}, 1'b1};
-      body_count  <= 4'd0;
-      stall       <= 1'b0;
+      even_read  <= {{HALF-1{1'b0}}, 1'b1};
+      odd_read   <= {{HALF-1{1'b0}}, 1'b1};
+      even_write <= {{HALF-1{1'b0}}, 1'b1};
+      odd_write  <= {{HALF-1{1'b0}}, 1'b1};
+      read_odd   <= 1'b0;
+      write_odd  <= 1'b0;
+      body_count <= 4'd0;
+      stall      <= 1'b0;
     end else begin
-      case (moved)
-        2'd0:    read_point <= read_point;
-        2'd1:    read_point <= read_point1;
-        default: read_point <= read_point2;
-      endcase
+      if ((moved == 2'd2) | ((moved == 2'd1) & ~read_odd))
+        even_read <= even_read_next;
+      if ((moved == 2'd2) | ((moved == 2'd1) & read_odd))
+        odd_read <= odd_read_next;
+      read_odd <= read_odd ^ moved[0];
 
-      case (push)
-        2'd0:    write_point <= write_point;
-        2'd1:    write_point <= write_point1;
-        default: write_point <= write_point2;
-      endcase
+      if (even_push)
+        even_write <= even_write_next;
+      if (odd_push)
+        odd_write <= odd_write_next;
+      write_odd <= write_odd ^ push[0];
 
       body_count <= body_count - {2'b0, moved} + {2'b0, push};
 
-      case (pop)
-        2'd0:    stall <= fill >= 5'd15;
-        2'd1:    stall <= fill >= 5'd16;
-        default: stall <= fill >= 5'd17;
-      endcase
+      if (pop_two)
+        stall <= fill >= 5'd17;
+      else if (pop_none)
+        stall <= fill >= 5'd15;
+      else
+        stall <= fill >= 5'd16;
     end
   end
 

@@ -39,27 +39,22 @@ module ocl_sampler #(
   reg [63:0] command_address;
   reg [1:0]  command_valid;
   reg [5:0]  command_corner;
-  reg [1:0]  read_valid;
-  reg [5:0]  read_corner;
 
   always @(posedge clk) begin
     if (reset) begin
       command_enable <= 8'b0;
       command_write  <= 8'b0;
       command_valid  <= 2'b0;
-      read_valid     <= 2'b0;
     end else begin
       command_enable <= bank_enable;
       command_write  <= bank_write;
       command_valid  <= sample_valid;
-      read_valid     <= command_valid;
     end
   end
 
   always @(posedge clk) begin
     command_address <= bank_address;
     command_corner  <= sample_corner;
-    read_corner     <= command_corner;
   end
 
   // --------------------------------------------------------------------------
@@ -113,15 +108,15 @@ module ocl_sampler #(
       ocl_sampler_lane #(
         .CHANNELS (CHANNELS)
       ) u_lane (
-        .clk         (clk),
-        .reset       (reset),
-        .scan_en     (scan_en),
-        .read_valid  (read_valid[lane]),
-        .read_corner (read_corner[3*lane +: 3]),
-        .read_data   (read_data),
-        .weight      (sample_weight[32*lane +: 32]),
-        .sum_valid   (sum_valid[lane]),
-        .sum         (sum[16*CHANNELS*lane +: 16*CHANNELS])
+        .clk            (clk),
+        .reset          (reset),
+        .scan_en        (scan_en),
+        .command_valid  (command_valid[lane]),
+        .command_corner (command_corner[3*lane +: 3]),
+        .read_data      (read_data),
+        .weight         (sample_weight[32*lane +: 32]),
+        .sum_valid      (sum_valid[lane]),
+        .sum            (sum[16*CHANNELS*lane +: 16*CHANNELS])
       );
     end
   endgenerate

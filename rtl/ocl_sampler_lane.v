@@ -7,8 +7,8 @@ module ocl_sampler_lane #(
   input  wire                     clk,
   input  wire                     reset,
   input  wire                     scan_en,
-  input  wire                     read_valid,
-  input  wire [2:0]               read_corner,
+  input  wire                     command_valid,
+  input  wire [2:0]               command_corner,
   input  wire [64*CHANNELS-1:0]   read_data,
   input  wire [31:0]              weight,
   output reg                      sum_valid,
@@ -21,7 +21,27 @@ module ocl_sampler_lane #(
   // Bank-to-corner crossbar
   // --------------------------------------------------------------------------
 
-  // Corner c = {dy, dx} lies in bank {corner[2] ^ dy, corner[1:0] + dx}.
+  // Corner c = {dy, dx} lies in bank {base[2] ^ dy, base[1:0] + dx}. The four
+  // corner banks are formed one cycle ahead of the read, so each register bit
+  // steers only its own corner's multiplexer.
+  reg         read_valid;
+  reg  [11:0] corner_bank;
+  wire        corner_clk;
+
+  ocl_clock_gate u_corner_gate (
+    .clk       (clk),
+    .reset     (reset),
+    .enable    (command_valid),
+    .scan_en   (scan_en),
+    .gated_clk (corner_clk)
+  );
+
+  always @(posedge clk)
+    if (reset)
+      read_valid <= 1'b0;
+    else
+      read_valid <= command_valid;
+
   wire [4*WORD-1:0] corner_data;
 
   genvar corner;
@@ -29,9 +49,13 @@ module ocl_sampler_lane #(
 
   generate
     for (corner = 0; corner < 4; corner = corner + 1) begin : g_crossbar
-      wire [1:0] column = read_corner[1:0] + corner[0];
-      wire       row    = read_corner[2] ^ corner[1];
-      wire [2:0] bank   = {row, column};
+      wire [1:0] column = command_corner[1:0] + corner[0];
+      wire       row    = command_corner[2] ^ corner[1];
+
+      always @(posedge corner_clk)
+        corner_bank[3*corner +: 3] <= {row, column};
+
+      wire [2:0] bank = corner_bank[3*corner +: 3];
 
       assign corner_data[corner*WORD +: WORD] = read_data[bank*WORD +: WORD];
     end

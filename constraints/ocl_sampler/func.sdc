@@ -62,6 +62,10 @@ set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 set_output_delay {*}$outside -max 420 [get_ports result_data*]
 set_output_delay {*}$outside -min 0   [get_ports result_data*]
 
-# The chains carry no data in this mode. Their ports are timed in shift.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to   [get_ports scan_out*]
+# Chains
+# The chains carry no data in this mode. Their ports take the command and
+# result budgets, which keeps the first and last flop of each chain timed.
+set_input_delay  {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
+set_output_delay {*}$outside -max 420 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0   [get_ports scan_out*]

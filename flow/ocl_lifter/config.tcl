@@ -1,0 +1,38 @@
+# ============================================================================
+# config.tcl : ocl_lifter settings by stage
+# ============================================================================
+
+set design          ocl_lifter
+set macro_names     {fakeram_256x128}
+set block_views     {ocl_sampler build/ocl_sampler/views/ocl_sampler_CORNER.lib}
+set block_lefs(ocl_sampler) build/ocl_sampler/views/ocl_sampler.lef
+
+# Synthesis
+set black_boxes     {ocl_sampler}
+set keep_modules    {ocl_load_unit ocl_tile_manager ocl_walker ocl_projection
+                     ocl_sample_queue ocl_arbiter ocl_weight_unit ocl_broadcast}
+set synth_period_ps 909
+
+# Floorplan
+set die_height      135.0
+set edge_margin     2.0
+set core_margin     0.54
+set pair_channel    10.0
+set centre_width    175.0
+set bank_channel    10.0
+set row_halo        1.08
+set min_row_width   2.0
+set min_layer       M2
+set max_layer       M7
+
+# Power grid
+set strap_width     0.216
+set strap_spacing   2.484
+set strap_pitch     5.4
+set strap_offset    1.35
+set mesh_width      1.6
+set mesh_pitch      20.0
+
+# Scan and placement
+set scan_chains     8
+set place_density   0.60

@@ -1,0 +1,43 @@
+# ============================================================================
+# place.tcl : global placement, scan stitching, repair, legalization
+# ============================================================================
+
+source flow/load.tcl
+read_db $out_dir/pdn.odb
+read_constraints constraints/$::env(FLOW_LEVEL)/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -density $place_density -timing_driven -routability_driven \
+  -pad_left 1 -pad_right 1
+write_db $out_dir/global_place.odb
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source flow/stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legalization
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+source flow/report.tcl
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+write_db $out_dir/place.odb

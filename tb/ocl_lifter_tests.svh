@@ -1,0 +1,445 @@
+// ============================================================================
+// ocl_lifter_tests.svh : test programs selected by +test=NAME
+// ============================================================================
+
+// ============================================================================
+// Cameras used by the directed tests
+// ============================================================================
+
+// Looks along i: neighbouring voxels of a slot share pixels and sit half a
+// bin apart, so merged pairs often straddle a bin edge.
+task automatic camera_along_i();
+  send_camera(0.0, -5.0, 16.0, 2.0, 90.0, 32.0, 8.0, 0.5);
+endtask
+
+// Looks along j: neighbouring voxels of a slot lie 3 to 5 columns apart, so
+// they meet in a bank at different addresses and one is replayed.
+task automatic camera_along_j();
+  send_camera(90.0, 8.0, 3.0, 2.0, 90.0, 32.0, 8.0, 0.5);
+endtask
+
+// A 127 x 31 image in four tiles, optical axis near the tile seams.
+task automatic camera_four_tiles();
+  send_camera(0.0, -2.0, 16.2, 2.1, 90.0, 63.3, 15.4, 0.5);
+endtask
+
+// ============================================================================
+// Checks on the stimulus itself
+// ============================================================================
+
+function automatic void require(bit condition, string what);
+  if (!condition)
+    fail($sformatf("test did not reach its case: %s", what));
+endfunction
+
+// ============================================================================
+// Workload: three cameras, four tiles each, streamed without gaps
+// ============================================================================
+
+task automatic test_workload();
+  int packets;
+  int kind;
+
+  $readmemh("tests/cases/workload_counts.hex", workload_counts);
+  $readmemh("tests/cases/workload_config.hex", workload_packets);
+  packets = int'(workload_counts[0]);
+  cycle_limit = 120000;
+
+  for (int packet = 0; packet < packets; packet++) begin
+    kind = int'(workload_packets[packet][131:128]);
+    send_packet(kind, workload_packets[packet][127:0]);
+    if (kind == 6)
+      send_pixels(PIXELS_RANDOM, 512);
+  end
+  require(tiles_loaded == 12, "twelve workload tiles");
+endtask
+
+// ============================================================================
+// Reference model vectors
+// ============================================================================
+
+task automatic test_model();
+  int beats;
+
+  $readmemh("tests/cases/model_counts.hex", model_counts);
+  $readmemh("tests/cases/model_beats.hex", model_beats);
+  $readmemh("tests/cases/model_expect.hex", model_expect);
+  beats = int'(model_counts[0]);
+  cycle_limit = 60000;
+
+  for (int beat = 0; beat < beats; beat++)
+    offer(model_beats[beat][512], model_beats[beat][511:0]);
+endtask
+
+function automatic void compare_model();
+  int count;
+
+  count = int'(model_counts[1]);
+  if (model_list.size() != count)
+    fail($sformatf("bench arithmetic gives %0d samples, reference model %0d", model_list.size(), count));
+  if (seen_voxel.size() != count)
+    fail($sformatf("design issued %0d requests, reference model %0d", seen_voxel.size(), count));
+
+  for (int index = 0; index < count; index++) begin
+    if (index < model_list.size()
+        && {model_list[index].voxel, model_list[index].result} !== model_expect[index])
+      fail($sformatf("sample %0d: bench arithmetic voxel %05h result %h, reference model voxel %05h result %h",
+                     index, model_list[index].voxel, model_list[index].result,
+                     model_expect[index][275:256], model_expect[index][255:0]));
+    if (index < seen_voxel.size()
+        && {seen_voxel[index], seen_result[index]} !== model_expect[index])
+      fail($sformatf("request %0d: design voxel %05h result %h, reference model voxel %05h result %h",
+                     index, seen_voxel[index], seen_result[index],
+                     model_expect[index][275:256], model_expect[index][255:0]));
+  end
+endfunction
+
+// ============================================================================
+// Merges, bin straddles, bank conflicts and load reservations
+// ============================================================================
+
+task automatic test_conflict();
+  cycle_limit = 20000;
+
+  camera_along_i();
+  send_bins(4.5, 1.0, 0);
+  send_box(0, 47, 30, 33, 2, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+
+  camera_along_j();
+  send_box(0, 31, 26, 30, 0, 7);
+  send_tile(0, 0, PIXELS_RANDOM);
+
+  // Steeper view: a mix of merges, free pairs and conflicts
+  send_camera(30.0, 2.0, 6.0, 2.0, 90.0, 32.0, 8.0, 0.5);
+  send_box(8, 31, 20, 31, 1, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+
+  drain();
+  require(count_straddles > 0, "a merged pair straddling a bin edge");
+  require(count_replays > 0, "a replayed sample");
+endtask
+
+// ============================================================================
+// Load gaps and configuration changes between and inside tiles
+// ============================================================================
+
+task automatic test_config();
+  cycle_limit = 40000;
+  gap_percent = 30;
+  noisy_packets = 1'b1;
+
+  camera_four_tiles();
+  send_bins(1.5, 1.0, 0);
+  send_box(0, 23, 29, 34, 2, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+  idle(300);
+
+  // Nothing but the origin: every other value stays
+  send_tile(63, 0, PIXELS_RANDOM);
+
+  // Ignored packet types and a repeated box, the last one counting
+  send_packet(0, random512());
+  send_box(1, 9, 29, 33, 0, 7);
+  send_packet(7, random512());
+  send_box(4, 27, 28, 35, 1, 6);
+  send_origin(0, 15);
+  send_pixels(PIXELS_RANDOM, 100);
+
+  // Packets inside an open tile act on later tiles only
+  send_box(0, 15, 29, 34, 2, 4);
+  send_bins(2.0, 2.0, 1);
+  send_pixels(PIXELS_RANDOM, 412);
+  idle(50);
+  send_tile(63, 15, PIXELS_RANDOM);
+
+  // One matrix row from another camera
+  send_camera(10.0, -3.0, 15.0, 2.5, 80.0, 60.0, 14.0, 0.5);
+  camera_four_tiles();
+  send_camera(10.0, -3.0, 15.0, 2.5, 80.0, 60.0, 14.0, 0.5);
+  send_box(0, 31, 26, 36, 0, 7);
+  gap_percent = 60;
+  send_tile(0, 0, PIXELS_RANDOM);
+  gap_percent = 5;
+  send_bins(1.0, 1.5, 2);
+  send_tile(63, 0, PIXELS_RANDOM);
+
+  drain();
+  require(tiles_loaded == 6, "six tiles");
+endtask
+
+// ============================================================================
+// Protocol errors: stray beats and tile-origin inside an open tile
+// ============================================================================
+
+task automatic test_protocol();
+  cycle_limit = 30000;
+
+  // Beats before any tile
+  send_pixels(PIXELS_RANDOM, 40);
+
+  camera_along_j();
+  send_bins(4.5, 1.0, 0);
+  send_box(10, 21, 22, 40, 1, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_pixels(PIXELS_RANDOM, 30);
+
+  // Abort at beat 200, with a new box for the restart
+  send_origin(0, 0);
+  send_pixels(PIXELS_RANDOM, 200);
+  camera_along_i();
+  send_box(0, 47, 30, 33, 2, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+
+  // Abort right after the origin and at the last beat
+  send_origin(40, 40);
+  send_origin(0, 0);
+  send_pixels(PIXELS_RANDOM, 511);
+  send_box(2, 41, 29, 34, 1, 6);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_pixels(PIXELS_RANDOM, 20);
+
+  drain();
+  require(count_aborts == 3, "three aborted tiles");
+  require(count_dropped_beats == 90, "ninety stray beats");
+endtask
+
+// ============================================================================
+// Empty boxes and odd boxes
+// ============================================================================
+
+task automatic test_boxes();
+  cycle_limit = 30000;
+
+  camera_along_i();
+  send_bins(4.5, 1.0, 0);
+
+  // Two empty tiles, then a full one
+  send_box(5, 4, 30, 33, 2, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_box(0, 47, 30, 33, 6, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_box(0, 47, 30, 33, 2, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+
+  // Odd widths, one column, one voxel, empty along j
+  send_box(3, 41, 30, 32, 3, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_box(17, 17, 28, 35, 1, 6);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_box(20, 20, 31, 31, 3, 3);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_box(0, 47, 31, 30, 2, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+
+  // Largest indices: walk ends at i = 255, j = 255, k = 15
+  send_camera(0.0, 20.0, 25.3, 1.3, 90.0, 32.0, 8.0, 0.1);
+  send_box(249, 255, 250, 255, 10, 15);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_box(254, 255, 255, 255, 15, 15);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_box(255, 255, 255, 255, 15, 15);
+  send_tile(0, 0, PIXELS_RANDOM);
+
+  drain();
+  require(count_empty_tiles == 3, "three empty tiles");
+  require(count_lone_slots > 0, "slots with lane 1 empty");
+endtask
+
+// ============================================================================
+// Tile edges and the one-pixel overlap
+// ============================================================================
+
+task automatic test_edges();
+  cycle_limit = 30000;
+
+  camera_four_tiles();
+  send_bins(1.5, 1.0, 0);
+  send_box(0, 31, 29, 34, 2, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_tile(63, 0, PIXELS_RANDOM);
+  send_tile(0, 15, PIXELS_RANDOM);
+  send_tile(63, 15, PIXELS_RANDOM);
+  send_tile(126, 30, PIXELS_RANDOM);
+
+  drain();
+  require(count_edge_column > 0, "voxels on the last column of a tile");
+  require(count_edge_row > 0, "voxels on the last row of a tile");
+endtask
+
+// ============================================================================
+// Depth out of range, behind the camera and outside the bins
+// ============================================================================
+
+task automatic test_depth();
+  cycle_limit = 30000;
+
+  // Two-metre voxels along the axis: behind, on, and far beyond the camera
+  send_camera(0.0, 21.0, 17.3, 7.2, 90.0, 32.0, 8.0, 2.0);
+  send_box(0, 255, 7, 9, 3, 3);
+  send_bins(10.0, 0.125, 0);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_bins(20.0, 1.0, 0);
+  send_tile(0, 0, PIXELS_RANDOM);
+
+  // Facing away from the grid
+  send_camera(180.0, 21.0, 17.3, 7.2, 90.0, 32.0, 8.0, 2.0);
+  send_tile(0, 0, PIXELS_RANDOM);
+
+  drain();
+  require(count_behind > 0, "voxels behind the camera");
+  require(count_far > 0, "voxels at 256 or more");
+  require(count_bin_low > 0, "voxels before bin 0");
+  require(count_bin_high > 0, "voxels beyond bin 31");
+endtask
+
+// ============================================================================
+// Weight and sum saturation
+// ============================================================================
+
+task automatic test_saturation();
+  cycle_limit = 30000;
+
+  camera_along_i();
+  send_box(0, 31, 30, 33, 2, 5);
+  send_bins(4.5, 1.0, 3);
+  send_tile(0, 0, PIXELS_SATURATE);
+  send_bins(4.5, 1.0, 2);
+  send_tile(0, 0, PIXELS_HIGH);
+  send_bins(4.5, 1.0, 1);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_bins(4.5, 1.0, 3);
+  send_tile(0, 0, PIXELS_HIGH);
+
+  drain();
+  require(count_weight_saturated > 0, "saturated weights");
+  require(count_sum_high > 0 && count_sum_low > 0, "sums saturated both ways");
+endtask
+
+// ============================================================================
+// Consecutive tiles keeping the same voxel
+// ============================================================================
+
+// Each long tile ends on a voxel that the next, short tile starts with, and
+// the long tile is still draining when the short one is ready.
+task automatic test_gap();
+  cycle_limit = 30000;
+
+  camera_along_j();
+  send_bins(4.5, 1.0, 0);
+  send_box(10, 21, 22, 40, 1, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_box(21, 23, 40, 40, 5, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_box(10, 20, 26, 40, 1, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_box(20, 22, 40, 40, 5, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+
+  drain();
+  require(count_gap_bound >= 2, "a voxel requested again within 12 cycles");
+endtask
+
+// ============================================================================
+// Reset alone in mid-traffic
+// ============================================================================
+
+task automatic test_reset();
+  cycle_limit = 40000;
+
+  // Reset after beat 300 with beats offered throughout, then the rest
+  camera_along_j();
+  send_bins(4.5, 1.0, 0);
+  send_box(10, 21, 22, 40, 1, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_origin(0, 0);
+  send_pixels(PIXELS_RANDOM, 300);
+  schedule_reset(2);
+  send_pixels(PIXELS_RANDOM, 212);
+  require(count_dropped_beats == 211, "211 beats dropped after the reset");
+
+  // Full tile after the reset, then one-cycle reset while the queue is full
+  camera_along_j();
+  send_bins(4.5, 1.0, 0);
+  send_box(10, 21, 22, 40, 1, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+  send_origin(0, 0);
+  send_pixels(PIXELS_RANDOM, 150);
+  schedule_reset(1);
+  send_pixels(PIXELS_RANDOM, 1);
+
+  // The staging set is zero: one voxel at depth zero, nothing kept
+  send_tile(0, 0, PIXELS_RANDOM);
+
+  // Full tile, then scan shift in mid-traffic and a one-cycle reset
+  camera_along_i();
+  send_bins(4.5, 1.0, 1);
+  send_box(0, 47, 30, 33, 2, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+  wait_requests(60);
+  scan_phase(20);
+  schedule_reset(1);
+  idle(1);
+
+  // Full tile after the scan reset
+  camera_along_i();
+  send_bins(4.5, 1.0, 0);
+  send_box(0, 47, 30, 33, 2, 5);
+  send_tile(0, 0, PIXELS_RANDOM);
+
+  drain();
+  require(count_resets == 4, "four resets");
+  require(count_first_cycle_accepts == 3, "a beat accepted in the first cycle after each reset");
+endtask
+
+// ============================================================================
+// End of a test
+// ============================================================================
+
+task automatic drain();
+  int start;
+
+  start = cycle;
+  while (expected.size() > 0 && cycle - start < 20000)
+    idle(1);
+  if (expected.size() > 0)
+    fail($sformatf("%0d expected requests never came, next voxel %05h of tile %0d",
+                   expected.size(), expected[0].voxel, expected[0].tile));
+  idle(40);
+endtask
+
+task automatic finish_test();
+  int span;
+
+  drain();
+  if (test_name == "model")
+    compare_model();
+
+  $display("INFO tiles %0d, voxels walked %0d, kept %0d, requests %0d",
+           tiles_loaded, voxels_walked, count_kept, count_requests);
+  $display("INFO merges %0d (bin straddles %0d), replays %0d, voxel repeats within 12 cycles %0d",
+           count_merges, count_straddles, count_replays, count_gap_bound);
+  $display("INFO dropped: behind %0d, far %0d, outside %0d, edge column %0d, edge row %0d, bin low %0d, bin high %0d",
+           count_behind, count_far, count_outside, count_edge_column, count_edge_row,
+           count_bin_low, count_bin_high);
+  $display("INFO saturated weights %0d, sums high %0d, low %0d; empty tiles %0d, aborts %0d, stray beats %0d, resets %0d",
+           count_weight_saturated, count_sum_high, count_sum_low, count_empty_tiles,
+           count_aborts, count_dropped_beats, count_resets);
+
+  if (test_name == "workload") begin
+    span = last_request_cycle - first_origin_cycle + 1;
+    if (first_origin_cycle < 0 || last_request_cycle < first_origin_cycle)
+      fail("no request after the first tile-origin beat");
+    else
+      $display("FIGURE voxels_per_kilocycle %0d", int'(voxels_walked * 1000 / span));
+    $display("FIGURE result_latency_cycles %0d", longest_latency);
+    $display("FIGURE tile_load_cycles %0d", longest_load);
+  end
+  $display("FIGURE cycles %0d", cycle);
+
+  if (failures == 0)
+    $display("BENCH PASS");
+  else
+    $display("BENCH FAIL: %0d failures", failures);
+  $finish;
+endtask
