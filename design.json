@@ -44,7 +44,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=model",
+      "+test=conflict",
+      "+test=config",
+      "+test=protocol",
+      "+test=boxes",
+      "+test=edges",
+      "+test=depth",
+      "+test=saturation",
+      "+test=gap",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,6 +34,7 @@
       "rtl/ocl_weight_unit.v",
       "rtl/ocl_broadcast.v",
       "rtl/ocl_lifter.v",
+      "sim/models/fakeram_256x128.v",
       "tb/ocl_lifter_tb.sv"
     ],
     "inc": [
@@ -46,7 +47,17 @@
     "instance": "dut.u_sampler0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=model",
+      "+test=conflict",
+      "+test=config",
+      "+test=protocol",
+      "+test=boxes",
+      "+test=edges",
+      "+test=depth",
+      "+test=saturation",
+      "+test=gap",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

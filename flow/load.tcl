@@ -1,5 +1,5 @@
 # ============================================================================
-# load.tcl : OpenROAD session setup shared by the stages
+# load.tcl : OpenROAD session setup common to the stages
 # ============================================================================
 
 source flow/platform.tcl

@@ -35,12 +35,57 @@ proc pin_net {path} {
   return [get_full_name $net]
 }
 
+# Chain ports
+# The level's own chains take the scan inputs that load nothing and the scan
+# outputs that are tied off; the other scan ports belong to partitions.
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return 0
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [tied [$pin getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set chain_inputs {}
+set chain_outputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[string match scan_in* [$bterm getName]] && ($net eq "NULL" || ![llength [$net getITerms]])} {
+    lappend chain_inputs [$bterm getName]
+  }
+  if {[string match scan_out* [$bterm getName]] && $net ne "NULL" && [tied $net]} {
+    lappend chain_outputs [$bterm getName]
+  }
+}
+set chain_inputs  [lsort -dictionary $chain_inputs]
+set chain_outputs [lsort -dictionary $chain_outputs]
+if {[llength $chain_inputs] != $scan_chains || [llength $chain_outputs] != $scan_chains} {
+  error "expected $scan_chains free scan ports each way, found [llength $chain_inputs] and [llength $chain_outputs]"
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chains}]
   set last  [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
 
   # Chain input
-  set net [[[$block findBTerm "scan_in\[$chain\]"] getNet] getName]
+  set input [$block findBTerm [lindex $chain_inputs $chain]]
+  if {[$input getNet] eq "NULL"} {
+    odb::dbNet_create $block "scan_in_$chain"
+    $input connect [$block findNet "scan_in_$chain"]
+  }
+  set net [[$input getNet] getName]
   foreach inst [lrange $flops $first $last] {
     connect_pin $net [$inst getName]/SI
     set net [pin_net [$inst getName]/QN]
@@ -48,12 +93,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   # Chain output
   # The port's buffer is taken off its tie cell and driven by the chain.
-  set port_net [get_nets [[[$block findBTerm "scan_out\[$chain\]"] getNet] getName]]
+  set port_net [get_nets [[[$block findBTerm [lindex $chain_outputs $chain]] getNet] getName]]
   set driver [get_pins -of_objects $port_net -filter "direction == output"]
   set buffer [get_full_name [get_cells -of_objects $driver]]
   set feed [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
   if {[llength $feed] != 1} {
-    error "scan_out\[$chain\] is not driven by a buffer"
+    error "[lindex $chain_outputs $chain] is not driven by a buffer"
   }
   set tie_net [get_nets -of_objects $feed]
   disconnect_pin [get_full_name $tie_net] [get_full_name $feed]
@@ -63,5 +108,5 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     delete_instance [get_full_name $tie]
     delete_net [get_full_name $tie_net]
   }
-  puts "Scan chain $chain: [expr {$last - $first + 1}] flops"
+  puts "Scan chain $chain: [lindex $chain_inputs $chain] to [lindex $chain_outputs $chain], [expr {$last - $first + 1}] flops"
 }

@@ -18,14 +18,13 @@ foreach macro $macro_names {
   read_liberty -lib -ignore_miss_dir -setattr blackbox $library_dir/$macro.lib
 }
 
+# Hardened partitions enter the top as black boxes, read for their ports only.
 foreach file $::env(FLOW_RTL) {
-  read_verilog -defer -I rtl $file
-}
-hierarchy -top $design
-
-# Hardened partitions enter the top as black boxes.
-foreach module $black_boxes {
-  blackbox $module
+  if {[file rootname [file tail $file]] in $black_boxes} {
+    read_verilog -lib -I rtl $file
+  } else {
+    read_verilog -defer -I rtl $file
+  }
 }
 hierarchy -check -top $design
 
@@ -75,6 +74,11 @@ opt_clean -purge
 # ----------------------------------------------------------------------------
 # Reports and netlist
 # ----------------------------------------------------------------------------
+# The timer's netlist reader takes no parameters on a black-box instance.
+foreach module $black_boxes {
+  setparam -unset CHANNELS t:$module
+}
+
 tee -o $out_dir/check.txt check -assert -mapped
 tee -o $out_dir/stat.txt stat {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/netlist.v

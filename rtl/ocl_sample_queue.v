@@ -264,6 +264,11 @@ module ocl_sample_queue (
   // which keeps the decision off the adder.
   wire [4:0] fill = {4'b0, head0_valid} + {4'b0, head1_valid} + {1'b0, body_count} + {3'b0, push};
 
+  wire [3:0] filled      = body_count + {2'b0, push};
+  wire [3:0] stay_count  = filled - {2'b0, stay_move};
+  wire [3:0] shift_count = filled - {2'b0, shift_move};
+  wire [3:0] two_count   = filled - {2'b0, ring_pair};
+
   always @(posedge clk) begin
     if (reset) begin
       even_read  <= {{HALF-1{1'b0}}, 1'b1};
@@ -287,7 +292,7 @@ module ocl_sample_queue (
         odd_write <= odd_write_next;
       write_odd <= write_odd ^ push[0];
 
-      body_count <= body_count - {2'b0, moved} + {2'b0, push};
+      body_count <= pop_two ? two_count : (pop_none ? stay_count : shift_count);
 
       if (pop_two)
         stall <= fill >= 5'd17;

@@ -19,34 +19,35 @@ endfunction
 // Cycle step
 // ============================================================================
 
-// Inputs are driven and outputs are read at the falling edge. A call ends
-// the current cycle: it books the transfer that the inputs and load_ready
-// make in this cycle, waits for the next falling edge and checks the ports.
+// Inputs are driven and outputs are read at the falling edge. The port
+// process books the transfer of the cycle that has just ended, checks the
+// ports of the new cycle and only then lets the stimulus drive it.
 task automatic tick();
-  logic reset_next;
-
-  if (load_valid && load_ready && !in_reset && judged)
-    accept_beat(load_config, load_data);
-
   if (reset_request > 0) begin
     rst_n = 1'b0;
     reset_request--;
   end else
     rst_n = 1'b1;
-  reset_next = !rst_n;
+  @(cycle_done);
+endtask
 
-  @(negedge clk);
+always @(negedge clk) begin
+  if (load_valid && ready_before && !in_reset && judged)
+    accept_beat(load_config, load_data);
+
   cycle++;
   in_reset_before = in_reset;
-  in_reset        = reset_next;
+  in_reset        = !rst_n;
   monitor();
+  ready_before    = load_ready;
 
   if (cycle >= cycle_limit) begin
     fail($sformatf("watchdog: test still running after %0d cycles", cycle_limit));
     $display("BENCH FAIL");
     $finish;
   end
-endtask
+  -> cycle_done;
+end
 
 // ============================================================================
 // Port checks of one cycle

@@ -20,6 +20,7 @@ function automatic void init_bench();
   results_unknown           = 1'b1;
   in_reset                  = 1'b0;
   in_reset_before           = 1'b0;
+  ready_before              = 1'b0;
   reset_request             = 0;
   random_state              = 64'h5eed_0c1_1f7e_4a3d;
   gap_percent               = 0;
@@ -51,6 +52,7 @@ function automatic void init_bench();
   count_dropped_beats       = 0;
   count_resets              = 0;
   count_first_cycle_accepts = 0;
+  count_cancelled           = 0;
   tiles_loaded              = 0;
   last_progress_cycle       = 0;
   for (int index = 0; index < 1024; index++)
@@ -64,6 +66,8 @@ function automatic void init_bench();
   seen_voxel.delete();
   seen_result.delete();
   voxel_grant.delete();
+  for (int index = 0; index < 16; index++)
+    due_valid[index] = '0;
   flush_model();
 endfunction
 
@@ -88,6 +92,7 @@ function automatic void flush_model();
   for (int index = 0; index < 4; index++)
     reserved[index] = '0;
   for (int index = 0; index < 16; index++) begin
+    count_cancelled   += int'(due_valid[index][0]) + int'(due_valid[index][1]);
     due_result[index]  = '0;
     due_valid[index]   = '0;
     due_voxel[index]   = '0;
@@ -257,6 +262,8 @@ function automatic void build_tile(config_t tile_config, bit buffer);
         kept++;
       end
 
+  $display("INFO cycle %0d: tile %0d in buffer %0d, box %0d..%0d %0d..%0d %0d..%0d, %0d samples",
+           cycle, tiles_loaded, buffer, i_min, i_max, j_min, j_max, k_min, k_max, kept);
   count_kept += kept;
   buffer_used[buffer]    = 1'b1;
   buffer_pending[buffer] = kept;

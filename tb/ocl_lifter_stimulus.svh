@@ -2,86 +2,85 @@
 // ocl_lifter_stimulus.svh : load stream driver and configuration packets
 // ============================================================================
 
+// A test only lists commands; one driver loop plays them. This keeps the
+// timed code in one place, which Verilator would otherwise copy into every
+// call site.
+
+// ============================================================================
+// Commands
+// ============================================================================
+
 localparam int PIXELS_RANDOM   = 0;
 localparam int PIXELS_SATURATE = 1;
 localparam int PIXELS_HIGH     = 2;
 
-// ============================================================================
-// Pseudo-random numbers
-// ============================================================================
+localparam int DO_PACKET = 0;
+localparam int DO_BEAT   = 1;
+localparam int DO_PIXELS = 2;
+localparam int DO_IDLE   = 3;
+localparam int DO_RESET  = 4;
+localparam int DO_SCAN   = 5;
+localparam int DO_WAIT   = 6;
+localparam int DO_GAPS   = 7;
+localparam int DO_NOISE  = 8;
+localparam int DO_DRAIN  = 9;
 
-// A private xorshift generator keeps the stimulus the same whatever state
-// the simulator gives to $urandom.
-function automatic logic [63:0] random64();
-  random_state ^= random_state >> 12;
-  random_state ^= random_state << 25;
-  random_state ^= random_state >> 27;
-  return random_state * 64'h2545_f491_4f6c_dd1d;
-endfunction
-
-function automatic logic [511:0] random512();
-  logic [511:0] value;
-  for (int word = 0; word < 8; word++)
-    value[64 * word +: 64] = random64();
-  return value;
-endfunction
-
-function automatic int random_below(int limit);
-  return int'(random64() >> 33) % limit;
-endfunction
-
-// ============================================================================
-// Load stream
-// ============================================================================
-
-task automatic idle(int cycles);
-  repeat (cycles) begin
-    load_valid  = 1'b0;
-    load_config = random64() & 1;
-    load_data   = random512();
-    tick();
-  end
-endtask
-
-// The beat stays offered until it is accepted; then gaps are inserted at
-// random when the test asks for them.
-task automatic offer(logic is_config, logic [511:0] data);
-  load_valid  = 1'b1;
-  load_config = is_config;
-  load_data   = data;
-  while (!(load_ready === 1'b1 && judged && !in_reset))
-    tick();
-  if (in_reset_before)
-    count_first_cycle_accepts++;
-  tick();
-  load_valid  = 1'b0;
-  load_data   = random512();
-  if (gap_percent > 0)
-    while (random_below(100) < gap_percent)
-      idle(1);
-endtask
-
-task automatic send_packet(int kind, logic [127:0] word);
+typedef struct packed {
+  logic [3:0]   action;
+  logic         is_config;
+  logic [31:0]  count;
   logic [511:0] data;
-  logic [127:0] used;
+} command_t;
 
-  case (kind)
-    1, 2, 3: used = '1;
-    4:       used = 128'(40'hff_ffff_ffff);
-    5:       used = 128'(42'h3ff_ffff_ffff);
-    6:       used = 128'(32'h0fff_0fff);
-    default: used = '0;
-  endcase
-  if (noisy_packets) begin
-    data = random512();
-    data[255:128] = (word & used) | (data[255:128] & ~used);
-  end else begin
-    data = '0;
-    data[255:128] = word;
-  end
-  data[387:384] = 4'(kind);
-  offer(1'b1, data);
-endtask
+command_t commands [$];
+
+function automatic void add(int action, int count, logic is_config, logic [511:0] data);
+  command_t command;
+
+  command.action    = 4'(action);
+  command.count     = 32'(count);
+  command.is_config = is_config;
+  command.data      = data;
+  commands.push_back(command);
+endfunction
+
+function automatic void send_packet(int kind, logic [127:0] word);
+  add(DO_PACKET, kind, 1'b1, 512'(word));
+endfunction
+
+function automatic void send_pixels(int mode, int count);
+  add(DO_PIXELS, count, 1'b0, 512'(mode));
+endfunction
+
+function automatic void idle(int cycles);
+  add(DO_IDLE, cycles, 1'b0, '0);
+endfunction
+
+// Reset is applied from the current cycle, so the next cycle is the first
+// reset cycle and a beat accepted in the current one is lost with its tile.
+function automatic void reset_for(int cycles);
+  add(DO_RESET, cycles, 1'b0, '0);
+endfunction
+
+function automatic void scan_for(int cycles);
+  add(DO_SCAN, cycles, 1'b0, '0);
+endfunction
+
+function automatic void wait_requests(int count);
+  add(DO_WAIT, count, 1'b0, '0);
+endfunction
+
+function automatic void gaps(int percent);
+  add(DO_GAPS, percent, 1'b0, '0);
+endfunction
+
+function automatic void noise(bit enable);
+  add(DO_NOISE, int'(enable), 1'b0, '0);
+endfunction
+
+function automatic void drain();
+  add(DO_DRAIN, 0, 1'b0, '0);
+endfunction
 
 // ============================================================================
 // Configuration packets
@@ -93,8 +92,9 @@ endfunction
 
 // Pinhole camera over the voxel grid, voxel centres at size * (index + 0.5)
 // and the camera turned by yaw about the vertical axis.
-task automatic send_camera(real yaw_degrees, real camera_x, real camera_y, real camera_z,
-                           real focal, real centre_x, real centre_y, real voxel_size);
+function automatic void send_camera(real yaw_degrees, real camera_x, real camera_y, real camera_z,
+                                    real focal, real centre_x, real centre_y, real voxel_size,
+                                    logic [2:0] rows = 3'b111);
   real          yaw;
   real          row [0:2][0:2];
   real          position [0:2];
@@ -122,15 +122,16 @@ task automatic send_camera(real yaw_degrees, real camera_x, real camera_y, real 
       constant += row[r][axis] * (0.5 * voxel_size - position[axis]);
     end
     word[127:96] = q16(constant);
-    send_packet(r + 1, word);
+    if (rows[r])
+      send_packet(r + 1, word);
   end
-endtask
+endfunction
 
-task automatic send_box(int i_min, int i_max, int j_min, int j_max, int k_min, int k_max);
+function automatic void send_box(int i_min, int i_max, int j_min, int j_max, int k_min, int k_max);
   send_packet(4, 128'({4'(k_max), 4'(k_min), 8'(j_max), 8'(j_min), 8'(i_max), 8'(i_min)}));
-endtask
+endfunction
 
-task automatic send_bins(real offset, real bins_per_unit, int shift);
+function automatic void send_bins(real offset, real bins_per_unit, int shift);
   logic [127:0] word;
 
   word = '0;
@@ -138,20 +139,73 @@ task automatic send_bins(real offset, real bins_per_unit, int shift);
   word[39:24] = 16'($rtoi($floor(bins_per_unit * 4096.0 + 0.5)));
   word[41:40] = 2'(shift);
   send_packet(5, word);
-endtask
+endfunction
 
-task automatic send_origin(int column, int row);
+function automatic void send_origin(int column, int row);
   logic [127:0] word;
 
   word = '0;
   word[11:0]  = 12'(column);
   word[27:16] = 12'(row);
   send_packet(6, word);
-endtask
+endfunction
+
+function automatic void send_tile(int column, int row, int mode);
+  send_origin(column, row);
+  send_pixels(mode, 512);
+endfunction
 
 // ============================================================================
-// Pixel beats
+// Pseudo-random numbers
 // ============================================================================
+
+// A private xorshift generator keeps the stimulus the same whatever state
+// the simulator gives to $urandom.
+function automatic logic [63:0] random64();
+  random_state ^= random_state >> 12;
+  random_state ^= random_state << 25;
+  random_state ^= random_state >> 27;
+  return random_state * 64'h2545_f491_4f6c_dd1d;
+endfunction
+
+function automatic logic [511:0] random512();
+  logic [511:0] value;
+
+  for (int word = 0; word < 8; word++)
+    value[64 * word +: 64] = random64();
+  return value;
+endfunction
+
+function automatic int random_below(int limit);
+  return int'(random64() >> 33) % limit;
+endfunction
+
+// ============================================================================
+// Beat contents
+// ============================================================================
+
+// Bits that a packet type does not use carry noise when the test asks.
+function automatic logic [511:0] packet_beat(int kind, logic [127:0] word);
+  logic [511:0] data;
+  logic [127:0] used;
+
+  case (kind)
+    1, 2, 3: used = '1;
+    4:       used = 128'(40'hff_ffff_ffff);
+    5:       used = 128'(42'h3ff_ffff_ffff);
+    6:       used = 128'(32'h0fff_0fff);
+    default: used = '0;
+  endcase
+  if (noisy_packets) begin
+    data = random512();
+    data[255:128] = (word & used) | (data[255:128] & ~used);
+  end else begin
+    data = '0;
+    data[255:128] = word;
+  end
+  data[387:384] = 4'(kind);
+  return data;
+endfunction
 
 function automatic logic [511:0] pixel_beat(int mode);
   logic [511:0] data;
@@ -170,46 +224,91 @@ function automatic logic [511:0] pixel_beat(int mode);
   return data;
 endfunction
 
-task automatic send_pixels(int mode, int count);
-  repeat (count)
-    offer(1'b0, pixel_beat(mode));
-endtask
-
-task automatic send_tile(int column, int row, int mode);
-  send_origin(column, row);
-  send_pixels(mode, 512);
-endtask
-
 // ============================================================================
-// Reset and scan
+// Driver
 // ============================================================================
 
-// Reset is applied from the current cycle, so the next cycle is the first
-// reset cycle and a beat accepted now is lost with its tile.
-task automatic schedule_reset(int cycles);
-  reset_request = cycles;
-endtask
-
-// Shift scrambles every register, so nothing is judged until a reset acts.
-task automatic scan_phase(int cycles);
-  judged          = 1'b0;
-  results_unknown = 1'b1;
-  load_valid      = 1'b0;
-  scan_en         = 1'b1;
+task automatic idle_cycles(int cycles);
   repeat (cycles) begin
-    scan_in = 24'(random64());
+    load_valid  = 1'b0;
+    load_config = random64() & 1;
+    load_data   = random512();
     tick();
   end
-  scan_en = 1'b0;
-  scan_in = '0;
 endtask
 
-task automatic wait_requests(int count);
-  int start;
+// The beat stays offered until it is accepted; then gaps are inserted at
+// random when the test asks for them.
+task automatic offer(logic is_config, logic [511:0] data);
+  load_valid  = 1'b1;
+  load_config = is_config;
+  load_data   = data;
+  while (!(load_ready === 1'b1 && judged && !in_reset))
+    tick();
+  if (in_reset_before)
+    count_first_cycle_accepts++;
+  tick();
+  load_valid = 1'b0;
+  load_data  = random512();
+  while (gap_percent > 0 && random_below(100) < gap_percent)
+    tick();
+endtask
 
-  start = count_requests;
-  for (int waited = 0; waited < 5000 && count_requests - start < count; waited++)
-    idle(1);
-  if (count_requests - start < count)
-    fail($sformatf("only %0d of %0d requests came", count_requests - start, count));
+task automatic run_program();
+  command_t command;
+  int       start;
+
+  while (commands.size() > 0) begin
+    command = commands.pop_front();
+    case (int'(command.action))
+      DO_PACKET:
+        offer(1'b1, packet_beat(int'(command.count), command.data[127:0]));
+      DO_BEAT:
+        offer(command.is_config, command.data);
+      DO_PIXELS:
+        for (int beat = 0; beat < int'(command.count); beat++)
+          offer(1'b0, pixel_beat(int'(command.data[1:0])));
+      DO_IDLE:
+        idle_cycles(int'(command.count));
+      DO_RESET:
+        reset_request = int'(command.count);
+      DO_GAPS:
+        gap_percent = int'(command.count);
+      DO_NOISE:
+        noisy_packets = command.count != 0;
+
+      // Shift scrambles every register, so nothing is judged until a reset
+      DO_SCAN: begin
+        judged          = 1'b0;
+        results_unknown = 1'b1;
+        load_valid      = 1'b0;
+        scan_en         = 1'b1;
+        repeat (int'(command.count)) begin
+          scan_in = 24'(random64());
+          tick();
+        end
+        scan_en = 1'b0;
+        scan_in = '0;
+      end
+
+      DO_WAIT: begin
+        start = count_requests;
+        for (int waited = 0; waited < 5000 && count_requests - start < int'(command.count); waited++)
+          idle_cycles(1);
+        if (count_requests - start < int'(command.count))
+          fail($sformatf("only %0d of %0d requests came", count_requests - start, command.count));
+      end
+
+      DO_DRAIN: begin
+        start = cycle;
+        while (expected.size() > 0 && cycle - start < 20000)
+          idle_cycles(1);
+        if (expected.size() > 0)
+          fail($sformatf("%0d expected requests never came, next voxel %05h of tile %0d",
+                         expected.size(), expected[0].voxel, expected[0].tile));
+        idle_cycles(40);
+      end
+      default: ;
+    endcase
+  end
 endtask

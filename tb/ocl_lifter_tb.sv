@@ -77,6 +77,8 @@ module ocl_lifter_tb;
   bit           in_reset;
   bit           in_reset_before;
   int           reset_request;
+  event         cycle_done;
+  logic         ready_before;
   logic [63:0]  random_state;
   int           gap_percent;
   bit           noisy_packets;
@@ -143,6 +145,7 @@ module ocl_lifter_tb;
   int           count_dropped_beats;
   int           count_resets;
   int           count_first_cycle_accepts;
+  int           count_cancelled;
 
   // Test data files
   logic [515:0] model_beats [0:32767];
@@ -183,25 +186,26 @@ module ocl_lifter_tb;
     init_bench();
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
-    $display("INFO test %s, clock period %0.3f ns", test_name, period_ns);
-
     reset_request = 4;
     repeat (8) tick();
+    $display("INFO test %s, clock period %0.3f ns", test_name, period_ns);
 
     case (test_name)
-      "workload":   test_workload();
-      "model":      test_model();
-      "conflict":   test_conflict();
-      "config":     test_config();
-      "protocol":   test_protocol();
-      "boxes":      test_boxes();
-      "edges":      test_edges();
-      "depth":      test_depth();
-      "saturation": test_saturation();
-      "gap":        test_gap();
-      "reset":      test_reset();
+      "workload":   plan_workload();
+      "model":      plan_model();
+      "conflict":   plan_conflict();
+      "config":     plan_config();
+      "protocol":   plan_protocol();
+      "boxes":      plan_boxes();
+      "edges":      plan_edges();
+      "depth":      plan_depth();
+      "saturation": plan_saturation();
+      "gap":        plan_gap();
+      "reset":      plan_reset();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
+    drain();
+    run_program();
 
     finish_test();
   end

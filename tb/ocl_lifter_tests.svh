@@ -8,35 +8,26 @@
 
 // Looks along i: neighbouring voxels of a slot share pixels and sit half a
 // bin apart, so merged pairs often straddle a bin edge.
-task automatic camera_along_i();
+function automatic void camera_along_i();
   send_camera(0.0, -5.0, 16.0, 2.0, 90.0, 32.0, 8.0, 0.5);
-endtask
+endfunction
 
 // Looks along j: neighbouring voxels of a slot lie 3 to 5 columns apart, so
 // they meet in a bank at different addresses and one is replayed.
-task automatic camera_along_j();
+function automatic void camera_along_j();
   send_camera(90.0, 8.0, 3.0, 2.0, 90.0, 32.0, 8.0, 0.5);
-endtask
+endfunction
 
-// A 127 x 31 image in four tiles, optical axis near the tile seams.
-task automatic camera_four_tiles();
-  send_camera(0.0, -2.0, 16.2, 2.1, 90.0, 63.3, 15.4, 0.5);
-endtask
-
-// ============================================================================
-// Checks on the stimulus itself
-// ============================================================================
-
-function automatic void require(bit condition, string what);
-  if (!condition)
-    fail($sformatf("test did not reach its case: %s", what));
+// A 127 x 31 image in four tiles, optical axis near the tile seams
+function automatic void camera_four_tiles();
+  send_camera(0.0, -2.0, 16.2, 2.2, 90.0, 63.3, 15.4, 0.5);
 endfunction
 
 // ============================================================================
 // Workload: three cameras, four tiles each, streamed without gaps
 // ============================================================================
 
-task automatic test_workload();
+function automatic void plan_workload();
   int packets;
   int kind;
 
@@ -51,26 +42,24 @@ task automatic test_workload();
     if (kind == 6)
       send_pixels(PIXELS_RANDOM, 512);
   end
-  require(tiles_loaded == 12, "twelve workload tiles");
-endtask
+endfunction
 
 // ============================================================================
 // Reference model vectors
 // ============================================================================
 
-task automatic test_model();
-  int beats;
-
+function automatic void plan_model();
   $readmemh("tests/cases/model_counts.hex", model_counts);
   $readmemh("tests/cases/model_beats.hex", model_beats);
   $readmemh("tests/cases/model_expect.hex", model_expect);
-  beats = int'(model_counts[0]);
   cycle_limit = 60000;
 
-  for (int beat = 0; beat < beats; beat++)
-    offer(model_beats[beat][512], model_beats[beat][511:0]);
-endtask
+  for (int beat = 0; beat < int'(model_counts[0]); beat++)
+    add(DO_BEAT, 0, model_beats[beat][512], model_beats[beat][511:0]);
+endfunction
 
+// Both the bench's own arithmetic and the design are held to the model's
+// request sequence.
 function automatic void compare_model();
   int count;
 
@@ -98,7 +87,7 @@ endfunction
 // Merges, bin straddles, bank conflicts and load reservations
 // ============================================================================
 
-task automatic test_conflict();
+function automatic void plan_conflict();
   cycle_limit = 20000;
 
   camera_along_i();
@@ -110,24 +99,20 @@ task automatic test_conflict();
   send_box(0, 31, 26, 30, 0, 7);
   send_tile(0, 0, PIXELS_RANDOM);
 
-  // Steeper view: a mix of merges, free pairs and conflicts
+  // Oblique view: merges, free pairs and conflicts mixed
   send_camera(30.0, 2.0, 6.0, 2.0, 90.0, 32.0, 8.0, 0.5);
   send_box(8, 31, 20, 31, 1, 5);
   send_tile(0, 0, PIXELS_RANDOM);
-
-  drain();
-  require(count_straddles > 0, "a merged pair straddling a bin edge");
-  require(count_replays > 0, "a replayed sample");
-endtask
+endfunction
 
 // ============================================================================
 // Load gaps and configuration changes between and inside tiles
 // ============================================================================
 
-task automatic test_config();
+function automatic void plan_config();
   cycle_limit = 40000;
-  gap_percent = 30;
-  noisy_packets = 1'b1;
+  gaps(30);
+  noise(1'b1);
 
   camera_four_tiles();
   send_bins(1.5, 1.0, 0);
@@ -139,9 +124,9 @@ task automatic test_config();
   send_tile(63, 0, PIXELS_RANDOM);
 
   // Ignored packet types and a repeated box, the last one counting
-  send_packet(0, random512());
+  send_packet(0, '1);
   send_box(1, 9, 29, 33, 0, 7);
-  send_packet(7, random512());
+  send_packet(7, '1);
   send_box(4, 27, 28, 35, 1, 6);
   send_origin(0, 15);
   send_pixels(PIXELS_RANDOM, 100);
@@ -154,25 +139,20 @@ task automatic test_config();
   send_tile(63, 15, PIXELS_RANDOM);
 
   // One matrix row from another camera
-  send_camera(10.0, -3.0, 15.0, 2.5, 80.0, 60.0, 14.0, 0.5);
-  camera_four_tiles();
-  send_camera(10.0, -3.0, 15.0, 2.5, 80.0, 60.0, 14.0, 0.5);
+  send_camera(10.0, -3.0, 15.0, 2.5, 80.0, 60.0, 14.0, 0.5, 3'b010);
   send_box(0, 31, 26, 36, 0, 7);
-  gap_percent = 60;
+  gaps(60);
   send_tile(0, 0, PIXELS_RANDOM);
-  gap_percent = 5;
+  gaps(5);
   send_bins(1.0, 1.5, 2);
   send_tile(63, 0, PIXELS_RANDOM);
-
-  drain();
-  require(tiles_loaded == 6, "six tiles");
-endtask
+endfunction
 
 // ============================================================================
 // Protocol errors: stray beats and tile-origin inside an open tile
 // ============================================================================
 
-task automatic test_protocol();
+function automatic void plan_protocol();
   cycle_limit = 30000;
 
   // Beats before any tile
@@ -184,7 +164,7 @@ task automatic test_protocol();
   send_tile(0, 0, PIXELS_RANDOM);
   send_pixels(PIXELS_RANDOM, 30);
 
-  // Abort at beat 200, with a new box for the restart
+  // Abort at beat 200, with a new view for the restart
   send_origin(0, 0);
   send_pixels(PIXELS_RANDOM, 200);
   camera_along_i();
@@ -198,17 +178,13 @@ task automatic test_protocol();
   send_box(2, 41, 29, 34, 1, 6);
   send_tile(0, 0, PIXELS_RANDOM);
   send_pixels(PIXELS_RANDOM, 20);
-
-  drain();
-  require(count_aborts == 3, "three aborted tiles");
-  require(count_dropped_beats == 90, "ninety stray beats");
-endtask
+endfunction
 
 // ============================================================================
 // Empty boxes and odd boxes
 // ============================================================================
 
-task automatic test_boxes();
+function automatic void plan_boxes();
   cycle_limit = 30000;
 
   camera_along_i();
@@ -222,7 +198,7 @@ task automatic test_boxes();
   send_box(0, 47, 30, 33, 2, 5);
   send_tile(0, 0, PIXELS_RANDOM);
 
-  // Odd widths, one column, one voxel, empty along j
+  // Odd width, one column, one voxel, empty along j
   send_box(3, 41, 30, 32, 3, 5);
   send_tile(0, 0, PIXELS_RANDOM);
   send_box(17, 17, 28, 35, 1, 6);
@@ -232,7 +208,7 @@ task automatic test_boxes();
   send_box(0, 47, 31, 30, 2, 5);
   send_tile(0, 0, PIXELS_RANDOM);
 
-  // Largest indices: walk ends at i = 255, j = 255, k = 15
+  // Largest indices: the walk ends at i = 255, j = 255, k = 15
   send_camera(0.0, 20.0, 25.3, 1.3, 90.0, 32.0, 8.0, 0.1);
   send_box(249, 255, 250, 255, 10, 15);
   send_tile(0, 0, PIXELS_RANDOM);
@@ -240,17 +216,13 @@ task automatic test_boxes();
   send_tile(0, 0, PIXELS_RANDOM);
   send_box(255, 255, 255, 255, 15, 15);
   send_tile(0, 0, PIXELS_RANDOM);
-
-  drain();
-  require(count_empty_tiles == 3, "three empty tiles");
-  require(count_lone_slots > 0, "slots with lane 1 empty");
-endtask
+endfunction
 
 // ============================================================================
 // Tile edges and the one-pixel overlap
 // ============================================================================
 
-task automatic test_edges();
+function automatic void plan_edges();
   cycle_limit = 30000;
 
   camera_four_tiles();
@@ -261,20 +233,16 @@ task automatic test_edges();
   send_tile(0, 15, PIXELS_RANDOM);
   send_tile(63, 15, PIXELS_RANDOM);
   send_tile(126, 30, PIXELS_RANDOM);
-
-  drain();
-  require(count_edge_column > 0, "voxels on the last column of a tile");
-  require(count_edge_row > 0, "voxels on the last row of a tile");
-endtask
+endfunction
 
 // ============================================================================
 // Depth out of range, behind the camera and outside the bins
 // ============================================================================
 
-task automatic test_depth();
+function automatic void plan_depth();
   cycle_limit = 30000;
 
-  // Two-metre voxels along the axis: behind, on, and far beyond the camera
+  // Two-metre voxels along the axis: behind, on and far beyond the camera
   send_camera(0.0, 21.0, 17.3, 7.2, 90.0, 32.0, 8.0, 2.0);
   send_box(0, 255, 7, 9, 3, 3);
   send_bins(10.0, 0.125, 0);
@@ -285,19 +253,13 @@ task automatic test_depth();
   // Facing away from the grid
   send_camera(180.0, 21.0, 17.3, 7.2, 90.0, 32.0, 8.0, 2.0);
   send_tile(0, 0, PIXELS_RANDOM);
-
-  drain();
-  require(count_behind > 0, "voxels behind the camera");
-  require(count_far > 0, "voxels at 256 or more");
-  require(count_bin_low > 0, "voxels before bin 0");
-  require(count_bin_high > 0, "voxels beyond bin 31");
-endtask
+endfunction
 
 // ============================================================================
 // Weight and sum saturation
 // ============================================================================
 
-task automatic test_saturation();
+function automatic void plan_saturation();
   cycle_limit = 30000;
 
   camera_along_i();
@@ -310,19 +272,15 @@ task automatic test_saturation();
   send_tile(0, 0, PIXELS_RANDOM);
   send_bins(4.5, 1.0, 3);
   send_tile(0, 0, PIXELS_HIGH);
-
-  drain();
-  require(count_weight_saturated > 0, "saturated weights");
-  require(count_sum_high > 0 && count_sum_low > 0, "sums saturated both ways");
-endtask
+endfunction
 
 // ============================================================================
 // Consecutive tiles keeping the same voxel
 // ============================================================================
 
-// Each long tile ends on a voxel that the next, short tile starts with, and
-// the long tile is still draining when the short one is ready.
-task automatic test_gap();
+// Each long tile ends on the voxel that the next, short tile starts with,
+// and the long tile is still draining when the short one is ready.
+function automatic void plan_gap();
   cycle_limit = 30000;
 
   camera_along_j();
@@ -335,16 +293,13 @@ task automatic test_gap();
   send_tile(0, 0, PIXELS_RANDOM);
   send_box(20, 22, 40, 40, 5, 5);
   send_tile(0, 0, PIXELS_RANDOM);
-
-  drain();
-  require(count_gap_bound >= 2, "a voxel requested again within 12 cycles");
-endtask
+endfunction
 
 // ============================================================================
 // Reset alone in mid-traffic
 // ============================================================================
 
-task automatic test_reset();
+function automatic void plan_reset();
   cycle_limit = 40000;
 
   // Reset after beat 300 with beats offered throughout, then the rest
@@ -354,18 +309,17 @@ task automatic test_reset();
   send_tile(0, 0, PIXELS_RANDOM);
   send_origin(0, 0);
   send_pixels(PIXELS_RANDOM, 300);
-  schedule_reset(2);
+  reset_for(2);
   send_pixels(PIXELS_RANDOM, 212);
-  require(count_dropped_beats == 211, "211 beats dropped after the reset");
 
-  // Full tile after the reset, then one-cycle reset while the queue is full
+  // Full tile after the reset, then a one-cycle reset while the queue is full
   camera_along_j();
   send_bins(4.5, 1.0, 0);
   send_box(10, 21, 22, 40, 1, 5);
   send_tile(0, 0, PIXELS_RANDOM);
   send_origin(0, 0);
   send_pixels(PIXELS_RANDOM, 150);
-  schedule_reset(1);
+  reset_for(1);
   send_pixels(PIXELS_RANDOM, 1);
 
   // The staging set is zero: one voxel at depth zero, nothing kept
@@ -377,8 +331,8 @@ task automatic test_reset();
   send_box(0, 47, 30, 33, 2, 5);
   send_tile(0, 0, PIXELS_RANDOM);
   wait_requests(60);
-  scan_phase(20);
-  schedule_reset(1);
+  scan_for(20);
+  reset_for(1);
   idle(1);
 
   // Full tile after the scan reset
@@ -386,35 +340,67 @@ task automatic test_reset();
   send_bins(4.5, 1.0, 0);
   send_box(0, 47, 30, 33, 2, 5);
   send_tile(0, 0, PIXELS_RANDOM);
+endfunction
 
-  drain();
-  require(count_resets == 4, "four resets");
-  require(count_first_cycle_accepts == 3, "a beat accepted in the first cycle after each reset");
-endtask
+// ============================================================================
+// Cases each test must have reached
+// ============================================================================
+
+function automatic void require(bit condition, string what);
+  if (!condition)
+    fail($sformatf("test did not reach its case: %s", what));
+endfunction
+
+function automatic void check_reach();
+  case (test_name)
+    "workload": require(tiles_loaded == 12, "twelve workload tiles");
+    "model":    compare_model();
+    "conflict": begin
+      require(count_straddles > 0, "a merged pair straddling a bin edge");
+      require(count_replays > 0, "a replayed sample");
+    end
+    "config":   require(tiles_loaded == 6, "six tiles");
+    "protocol": begin
+      require(count_aborts == 3, "three aborted tiles");
+      require(count_dropped_beats == 90, "ninety stray beats");
+    end
+    "boxes": begin
+      require(count_empty_tiles == 3, "three empty tiles");
+      require(count_lone_slots > 0, "slots with lane 1 empty");
+    end
+    "edges": begin
+      require(count_edge_column > 0, "voxels on the last column of a tile");
+      require(count_edge_row > 0, "voxels on the last row of a tile");
+    end
+    "depth": begin
+      require(count_behind > 0, "voxels behind the camera");
+      require(count_far > 0, "voxels at 256 or more");
+      require(count_bin_low > 0, "voxels before bin 0");
+      require(count_bin_high > 0, "voxels beyond bin 31");
+    end
+    "saturation": begin
+      require(count_weight_saturated > 0, "saturated weights");
+      require(count_sum_high > 0 && count_sum_low > 0, "sums saturated both ways");
+    end
+    "gap":      require(count_gap_bound >= 2, "a voxel requested again within 12 cycles");
+    "reset": begin
+      require(count_resets == 4, "four resets");
+      require(count_cancelled > 0, "requests granted in the eight cycles before a reset");
+      require(count_dropped_beats == 211, "211 beats dropped after the reset at beat 300");
+      require(count_first_cycle_accepts == 3, "a beat accepted in the first cycle after each reset");
+    end
+    default: ;
+  endcase
+endfunction
 
 // ============================================================================
 // End of a test
 // ============================================================================
 
-task automatic drain();
-  int start;
-
-  start = cycle;
-  while (expected.size() > 0 && cycle - start < 20000)
-    idle(1);
-  if (expected.size() > 0)
-    fail($sformatf("%0d expected requests never came, next voxel %05h of tile %0d",
-                   expected.size(), expected[0].voxel, expected[0].tile));
-  idle(40);
-endtask
-
-task automatic finish_test();
+function automatic void finish_test();
   int span;
 
-  drain();
-  if (test_name == "model")
-    compare_model();
-
+  check_reach();
   $display("INFO tiles %0d, voxels walked %0d, kept %0d, requests %0d",
            tiles_loaded, voxels_walked, count_kept, count_requests);
   $display("INFO merges %0d (bin straddles %0d), replays %0d, voxel repeats within 12 cycles %0d",
@@ -422,9 +408,11 @@ task automatic finish_test();
   $display("INFO dropped: behind %0d, far %0d, outside %0d, edge column %0d, edge row %0d, bin low %0d, bin high %0d",
            count_behind, count_far, count_outside, count_edge_column, count_edge_row,
            count_bin_low, count_bin_high);
-  $display("INFO saturated weights %0d, sums high %0d, low %0d; empty tiles %0d, aborts %0d, stray beats %0d, resets %0d",
+  $display("INFO saturated weights %0d, sums high %0d, low %0d; empty tiles %0d, aborts %0d, stray beats %0d",
            count_weight_saturated, count_sum_high, count_sum_low, count_empty_tiles,
-           count_aborts, count_dropped_beats, count_resets);
+           count_aborts, count_dropped_beats);
+  $display("INFO resets %0d, results cancelled by reset %0d, beats accepted in the first cycle after reset %0d",
+           count_resets, count_cancelled, count_first_cycle_accepts);
 
   if (test_name == "workload") begin
     span = last_request_cycle - first_origin_cycle + 1;
@@ -442,4 +430,4 @@ task automatic finish_test();
   else
     $display("BENCH FAIL: %0d failures", failures);
   $finish;
-endtask
+endfunction

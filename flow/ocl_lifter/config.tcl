@@ -35,4 +35,4 @@ set mesh_pitch      20.0
 
 # Scan and placement
 set scan_chains     8
-set place_density   0.60
+set place_density   0.35

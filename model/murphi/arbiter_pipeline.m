@@ -33,6 +33,7 @@ type
   EntryKind   : enum { SAMPLE, MARK };
   BufferState : enum { EMPTY, READY, SAMPLING };
   SlotKind    : enum { NO_SLOT, ONE_SAMPLE, TWO_SAMPLES, MARK_SLOT };
+  Decision    : enum { HOLD, ISSUE_ONE, ISSUE_TWO, CONSUME_MARK };
   LoadEvent   : enum { NO_BEAT, PIXEL_BEAT, TILE_ORIGIN };
   BankOp      : enum { IDLE, READ, WRITE };
 
@@ -48,8 +49,6 @@ type
     valid  : boolean;
     tile   : TileId;
     tag    : Tag;
-    column : Column;
-    row    : Row;
   end;
 
   Buffer : record
@@ -85,8 +84,6 @@ var
 
   -- grant register
   grantLanes   : array[Lane] of GrantLane;
-  grantWrite   : boolean;
-  grantColumn  : LoadColumn;
 
   -- checker state
   expectTag    : Tag;
@@ -156,33 +153,94 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Grant register checks
+-- Decision
 -- ----------------------------------------------------------------------------
 
-procedure CheckGrant();
+function Decide(beat : boolean; column : LoadColumn) : Decision;
+begin
+  if queueCount = 0 then
+    return HOLD;
+  end;
+  if queue[0].kind = MARK then
+    return CONSUME_MARK;
+  end;
+  if (markPending & sinceGrant < TILE_GAP) | Reserved(queue[0], beat, column) then
+    return HOLD;
+  end;
+  if queueCount > 1 then
+    if queue[1].kind = SAMPLE then
+      if PairIssues(queue[0], queue[1], beat, column) then
+        return ISSUE_TWO;
+      end;
+    end;
+  end;
+  return ISSUE_ONE;
+end;
+
+function Popped(decision : Decision) : 0..2;
+begin
+  switch decision
+    case HOLD:         return 0;
+    case ISSUE_ONE:    return 1;
+    case ISSUE_TWO:    return 2;
+    case CONSUME_MARK: return 1;
+  end;
+end;
+
+-- A sample's pixel is chosen when it first reaches head 0 or head 1, since
+-- nothing reads it earlier. This keeps pixels of deeper entries out of the
+-- state.
+function Revealed(decision : Decision; slot : SlotKind) : 0..2;
+var
+  popped : 0..2;
+  count  : 0..2;
+begin
+  popped := Popped(decision);
+  count := 0;
+  for j : QueueIndex do
+    if j >= 2 & j < queueCount & j < popped + 2 then
+      if queue[j].kind = SAMPLE then
+        count := count + 1;
+      end;
+    end;
+  end;
+  for k : Lane do
+    if queueCount - popped + k < 2 then
+      if (slot = ONE_SAMPLE & k = 0) | slot = TWO_SAMPLES then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Bank commands
+-- ----------------------------------------------------------------------------
+
+-- The commands are checked in the cycle in which they are formed, which is
+-- the cycle before the grant register drives them.
+procedure CheckBanks(issue : 0..2; beat : boolean; column : LoadColumn);
 var
   op      : array[Bank] of BankOp;
   address : array[Bank] of Address;
   bank    : Bank;
   value   : Address;
-  request : boolean;
-  tile    : TileId;
 begin
-  -- bank commands
   for b : Bank do
     op[b] := IDLE;
     undefine address[b];
-    if grantWrite & WriteBank(grantColumn, b) then
+    if beat & WriteBank(column, b) then
       op[b] := WRITE;
     end;
   end;
 
   for s : Lane do
-    alias lane : grantLanes[s] do
-      if lane.valid then
+    if s < issue then
+      alias entry : queue[s] do
         for c : Corner do
-          bank := CornerBank(lane.column, lane.row, c);
-          value := CornerAddress(lane.tile, lane.column, lane.row, c);
+          bank := CornerBank(entry.column, entry.row, c);
+          value := CornerAddress(entry.tile, entry.column, entry.row, c);
           assert op[bank] != WRITE "sample read on a bank written by a beat";
           if op[bank] = READ then
             assert address[bank] = value "two addresses on one bank";
@@ -190,12 +248,20 @@ begin
           op[bank] := READ;
           address[bank] := value;
         end;
-      end;
-    endalias;
+      endalias;
+    end;
   end;
+end;
 
+-- ----------------------------------------------------------------------------
+-- Grant register checks
+-- ----------------------------------------------------------------------------
+
+procedure CheckGrant();
+var
+  tile : TileId;
+begin
   -- lanes and order
-  request := grantLanes[0].valid;
   assert !grantLanes[1].valid | grantLanes[0].valid "lane 1 without lane 0";
   if grantLanes[1].valid then
     assert grantLanes[1].tile = grantLanes[0].tile "two tiles in one grant";
@@ -212,7 +278,7 @@ begin
   end;
 
   -- tile gap at the voxel buffer
-  if request then
+  if grantLanes[0].valid then
     tile := grantLanes[0].tile;
     if !isundefined(requestTile) then
       if requestTile != tile then
@@ -254,8 +320,6 @@ begin
   for s : Lane do
     grantLanes[s].valid := false;
   end;
-  grantWrite := false;
-  undefine grantColumn;
 
   expectTag := 0;
   undefine requestTile;
@@ -271,45 +335,33 @@ ruleset slot : SlotKind; first : Position; second : Position;
         load : LoadEvent; fill : boolean do
 rule "cycle"
   (slot = NO_SLOT | (walking & !stall))
-  & (first = 0 | slot = ONE_SAMPLE | slot = TWO_SAMPLES)
-  & (second = 0 | slot = TWO_SAMPLES)
   & (load != TILE_ORIGIN | loadColumn != 0)
   & (!fill | buffers[loadBuffer].state = EMPTY)
+  & (first = 0 | Revealed(Decide(load = PIXEL_BEAT, loadColumn), slot) >= 1)
+  & (second = 0 | Revealed(Decide(load = PIXEL_BEAT, loadColumn), slot) = 2)
 ==>
 var
-  beat      : boolean;
-  issue     : 0..2;
-  consume   : boolean;
-  start     : boolean;
-  pushed    : 0..2;
-  count     : 0..QUEUE_DEPTH + 2;
-  entry     : Entry;
+  beat     : boolean;
+  decision : Decision;
+  issue    : 0..2;
+  popped   : 0..2;
+  start    : boolean;
+  count    : 0..QUEUE_DEPTH + 2;
+  reveal   : 0..2;
+  position : Position;
 begin
   -- grant register outputs of the last decision
   CheckGrant();
 
   -- arbiter decision
   beat := load = PIXEL_BEAT;
-  issue := 0;
-  consume := false;
-  if queueCount > 0 then
-    if queue[0].kind = MARK then
-      consume := true;
-    elsif !(markPending & sinceGrant < TILE_GAP)
-        & !Reserved(queue[0], beat, loadColumn) then
-      issue := 1;
-      if queueCount > 1 then
-        if queue[1].kind = SAMPLE then
-          if PairIssues(queue[0], queue[1], beat, loadColumn) then
-            issue := 2;
-          end;
-        end;
-      end;
-    end;
-  end;
+  decision := Decide(beat, loadColumn);
+  popped := Popped(decision);
+  issue := (decision = CONSUME_MARK) ? 0 : popped;
+  CheckBanks(issue, beat, loadColumn);
 
   -- head wait bound
-  if queueCount > 0 & issue = 0 & !consume then
+  if decision = HOLD & queueCount > 0 then
     assert headWait < WAIT_LIMIT "sample waits too long at head 0";
     headWait := headWait + 1;
   else
@@ -324,18 +376,10 @@ begin
       grantLanes[s].valid := true;
       grantLanes[s].tile := queue[s].tile;
       grantLanes[s].tag := queue[s].tag;
-      grantLanes[s].column := queue[s].column;
-      grantLanes[s].row := queue[s].row;
     else
       undefine grantLanes[s];
       grantLanes[s].valid := false;
     end;
-  end;
-  grantWrite := beat;
-  if beat then
-    grantColumn := loadColumn;
-  else
-    undefine grantColumn;
   end;
 
   -- tile gap state
@@ -347,7 +391,7 @@ begin
   end;
 
   -- mark consumed alone releases its buffer
-  if consume then
+  if decision = CONSUME_MARK then
     assert buffers[queue[0].tile % 2].state = SAMPLING
          & buffers[queue[0].tile % 2].tile = queue[0].tile "mark of a buffer not SAMPLING";
     buffers[queue[0].tile % 2].state := EMPTY;
@@ -357,44 +401,49 @@ begin
 
   -- queue pop
   for i : QueueIndex do
-    if i + issue + (consume ? 1 : 0) < queueCount then
-      queue[i] := queue[i + issue + (consume ? 1 : 0)];
+    if i + popped < queueCount then
+      queue[i] := queue[i + popped];
     else
       undefine queue[i];
     end;
   end;
-  count := queueCount - issue - (consume ? 1 : 0);
+  count := queueCount - popped;
 
   -- walker slot, taken only while the registered stall is low
   start := !walking & !stall & buffers[walkTile % 2].state = READY;
-  pushed := 0;
-  if slot = ONE_SAMPLE | slot = TWO_SAMPLES then
-    pushed := (slot = TWO_SAMPLES) ? 2 : 1;
-    for k : Lane do
-      if k < pushed then
-        assert count < QUEUE_DEPTH "sample queue overflow";
-        entry.kind := SAMPLE;
-        entry.tile := walkTile;
-        entry.tag := pushTag;
-        entry.column := ((k = 0) ? first : second) % (COLUMN_LAST + 1);
-        entry.row := ((k = 0) ? first : second) / (COLUMN_LAST + 1);
-        queue[count] := entry;
-        count := count + 1;
-        pushTag := (pushTag + 1) % 4;
-      end;
+  for k : Lane do
+    if (slot = ONE_SAMPLE & k = 0) | slot = TWO_SAMPLES then
+      assert count < QUEUE_DEPTH "sample queue overflow";
+      queue[count].kind := SAMPLE;
+      queue[count].tile := walkTile;
+      queue[count].tag := pushTag;
+      count := count + 1;
+      pushTag := (pushTag + 1) % 4;
     end;
-  elsif slot = MARK_SLOT then
+  end;
+  if slot = MARK_SLOT then
     assert count < QUEUE_DEPTH "sample queue overflow";
-    undefine entry;
-    entry.kind := MARK;
-    entry.tile := walkTile;
-    queue[count] := entry;
+    queue[count].kind := MARK;
+    queue[count].tile := walkTile;
     count := count + 1;
     walking := false;
     walkTile := (walkTile + 1) % 4;
   end;
   queueCount := count;
   stall := QUEUE_DEPTH - count < 2;
+
+  -- pixels of samples that reach the head window
+  reveal := 0;
+  for i : 0..1 do
+    if i < count then
+      if queue[i].kind = SAMPLE & isundefined(queue[i].column) then
+        position := (reveal = 0) ? first : second;
+        queue[i].column := position % (COLUMN_LAST + 1);
+        queue[i].row := position / (COLUMN_LAST + 1);
+        reveal := reveal + 1;
+      end;
+    end;
+  end;
 
   -- tile start and buffer loading
   if start then
