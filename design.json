@@ -54,14 +54,16 @@
       "+test=depth",
       "+test=saturation",
       "+test=gap",
-      "+test=reset"
+      "+test=reset",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ocl_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "ocl_sampler"
   ],
   "platform": "asap7",
   "flow": {

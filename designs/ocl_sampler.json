@@ -57,7 +57,8 @@
       "+test=depth",
       "+test=saturation",
       "+test=gap",
-      "+test=reset"
+      "+test=reset",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

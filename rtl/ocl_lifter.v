@@ -1,6 +1,8 @@
 // ============================================================================
 // ocl_lifter.v : feature lifter top, depth banks and four partitions
 // ============================================================================
+// The partitions are instantiated without a parameter override, as hardened
+// blocks are, so CHANNELS must equal ocl_sampler's own default.
 module ocl_lifter #(
   parameter CHANNELS = 4
 ) (
@@ -338,9 +340,7 @@ module ocl_lifter #(
   // chains 8 + 4p to 11 + 4p.
   assign scan_out[7:0] = 8'b0;
 
-  ocl_sampler #(
-    .CHANNELS (CHANNELS)
-  ) u_sampler0 (
+  ocl_sampler u_sampler0 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -356,9 +356,7 @@ module ocl_lifter #(
     .result_data   ({res_data[4*RESULT+0*RESULT +: RESULT], res_data[0*RESULT +: RESULT]})
   );
 
-  ocl_sampler #(
-    .CHANNELS (CHANNELS)
-  ) u_sampler1 (
+  ocl_sampler u_sampler1 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -374,9 +372,7 @@ module ocl_lifter #(
     .result_data   ({res_data[4*RESULT+1*RESULT +: RESULT], res_data[1*RESULT +: RESULT]})
   );
 
-  ocl_sampler #(
-    .CHANNELS (CHANNELS)
-  ) u_sampler2 (
+  ocl_sampler u_sampler2 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -392,9 +388,7 @@ module ocl_lifter #(
     .result_data   ({res_data[4*RESULT+2*RESULT +: RESULT], res_data[2*RESULT +: RESULT]})
   );
 
-  ocl_sampler #(
-    .CHANNELS (CHANNELS)
-  ) u_sampler3 (
+  ocl_sampler u_sampler3 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),

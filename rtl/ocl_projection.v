@@ -43,94 +43,82 @@ module ocl_projection (
   // Arithmetic helpers
   // ==========================================================================
 
-  // Carry-save adders, 38 bits for the origin products and 40 for the bin.
-  // Every sum here is modulo the row width.
-  function [37:0] save_sum38;
-    input [37:0] first;
-    input [37:0] second;
-    input [37:0] third;
-    save_sum38 = first ^ second ^ third;
-  endfunction
-
-  function [37:0] save_carry38;
-    input [37:0] first;
-    input [37:0] second;
-    input [37:0] third;
-    save_carry38 = ((first & second) | (first & third) | (second & third)) << 1;
-  endfunction
-
-  function [39:0] save_sum;
-    input [39:0] first;
-    input [39:0] second;
-    input [39:0] third;
-    save_sum = first ^ second ^ third;
-  endfunction
-
-  function [39:0] save_carry;
-    input [39:0] first;
-    input [39:0] second;
-    input [39:0] third;
-    save_carry = ((first & second) | (first & third) | (second & third)) << 1;
-  endfunction
-
-  // Twelve partial products to a sum and a carry row
-  function [75:0] reduce_twelve;
-    input [455:0] rows;
-    reg   [303:0] level1;
-    reg   [151:0] level2;
-    reg   [151:0] level3;
-    reg   [75:0]  level4;
-    integer       group;
+  // Carry-save adders from three packed rows to {carry, sum}, 38 bits for
+  // the origin products and 40 for the bin. Sums are modulo the row width.
+  function [75:0] compress38;
+    input [113:0] rows;
+    reg   [37:0]  first;
+    reg   [37:0]  second;
+    reg   [37:0]  third;
     begin
-      for (group = 0; group < 4; group = group + 1) begin
-        level1[76*group+:38]    = save_sum38(rows[114*group+:38], rows[114*group+38+:38], rows[114*group+76+:38]);
-        level1[76*group+38+:38] = save_carry38(rows[114*group+:38], rows[114*group+38+:38], rows[114*group+76+:38]);
-      end
-      level2[0+:38]   = save_sum38(level1[0+:38], level1[38+:38], level1[76+:38]);
-      level2[38+:38]  = save_carry38(level1[0+:38], level1[38+:38], level1[76+:38]);
-      level2[76+:38]  = save_sum38(level1[114+:38], level1[152+:38], level1[190+:38]);
-      level2[114+:38] = save_carry38(level1[114+:38], level1[152+:38], level1[190+:38]);
-      level3[0+:38]   = save_sum38(level2[0+:38], level2[38+:38], level2[76+:38]);
-      level3[38+:38]  = save_carry38(level2[0+:38], level2[38+:38], level2[76+:38]);
-      level3[76+:38]  = save_sum38(level2[114+:38], level1[228+:38], level1[266+:38]);
-      level3[114+:38] = save_carry38(level2[114+:38], level1[228+:38], level1[266+:38]);
-      level4[0+:38]   = save_sum38(level3[0+:38], level3[38+:38], level3[76+:38]);
-      level4[38+:38]  = save_carry38(level3[0+:38], level3[38+:38], level3[76+:38]);
-      reduce_twelve   = {save_carry38(level4[0+:38], level4[38+:38], level3[114+:38]),
-                         save_sum38(level4[0+:38], level4[38+:38], level3[114+:38])};
+      first      = rows[37:0];
+      second     = rows[75:38];
+      third      = rows[113:76];
+      compress38 = {((first & second) | (first & third) | (second & third)) << 1,
+                    first ^ second ^ third};
     end
   endfunction
 
-  // Sixteen partial products to a sum and a carry row
-  function [79:0] reduce_sixteen;
-    input [639:0] rows;
-    reg   [399:0] level1;
-    reg   [239:0] level2;
-    reg   [159:0] level3;
-    reg   [159:0] level4;
-    reg   [79:0]  level5;
+  function [79:0] compress40;
+    input [119:0] rows;
+    reg   [39:0]  first;
+    reg   [39:0]  second;
+    reg   [39:0]  third;
+    begin
+      first      = rows[39:0];
+      second     = rows[79:40];
+      third      = rows[119:80];
+      compress40 = {((first & second) | (first & third) | (second & third)) << 1,
+                    first ^ second ^ third};
+    end
+  endfunction
+
+  // Twelve rows to two, each level a packed list of rows
+  function [75:0] reduce_twelve;
+    input [455:0] rows;
+    reg   [303:0] level1;
+    reg   [227:0] level2;
+    reg   [151:0] level3;
+    reg   [113:0] level4;
     integer       group;
     begin
-      for (group = 0; group < 5; group = group + 1) begin
-        level1[80*group+:40]    = save_sum(rows[120*group+:40], rows[120*group+40+:40], rows[120*group+80+:40]);
-        level1[80*group+40+:40] = save_carry(rows[120*group+:40], rows[120*group+40+:40], rows[120*group+80+:40]);
-      end
-      for (group = 0; group < 3; group = group + 1) begin
-        level2[80*group+:40]    = save_sum(level1[120*group+:40], level1[120*group+40+:40], level1[120*group+80+:40]);
-        level2[80*group+40+:40] = save_carry(level1[120*group+:40], level1[120*group+40+:40], level1[120*group+80+:40]);
-      end
-      for (group = 0; group < 2; group = group + 1) begin
-        level3[80*group+:40]    = save_sum(level2[120*group+:40], level2[120*group+40+:40], level2[120*group+80+:40]);
-        level3[80*group+40+:40] = save_carry(level2[120*group+:40], level2[120*group+40+:40], level2[120*group+80+:40]);
-      end
-      level4[0+:40]   = save_sum(level3[0+:40], level3[40+:40], level3[80+:40]);
-      level4[40+:40]  = save_carry(level3[0+:40], level3[40+:40], level3[80+:40]);
-      level4[80+:40]  = save_sum(level3[120+:40], level1[360+:40], rows[600+:40]);
-      level4[120+:40] = save_carry(level3[120+:40], level1[360+:40], rows[600+:40]);
-      level5[0+:40]   = save_sum(level4[0+:40], level4[40+:40], level4[80+:40]);
-      level5[40+:40]  = save_carry(level4[0+:40], level4[40+:40], level4[80+:40]);
-      reduce_sixteen  = {save_carry(level5[0+:40], level5[40+:40], level4[120+:40]),
-                         save_sum(level5[0+:40], level5[40+:40], level4[120+:40])};
+      for (group = 0; group < 4; group = group + 1)
+        level1[76*group+:76] = compress38(rows[114*group+:114]);
+      for (group = 0; group < 2; group = group + 1)
+        level2[76*group+:76] = compress38(level1[114*group+:114]);
+      level2[227:152] = level1[303:228];
+      for (group = 0; group < 2; group = group + 1)
+        level3[76*group+:76] = compress38(level2[114*group+:114]);
+      level4[75:0]   = compress38(level3[113:0]);
+      level4[113:76] = level3[151:114];
+      reduce_twelve  = compress38(level4);
+    end
+  endfunction
+
+  // Sixteen rows to two
+  function [79:0] reduce_sixteen;
+    input [639:0] rows;
+    reg   [439:0] level1;
+    reg   [319:0] level2;
+    reg   [239:0] level3;
+    reg   [159:0] level4;
+    reg   [119:0] level5;
+    integer       group;
+    begin
+      for (group = 0; group < 5; group = group + 1)
+        level1[80*group+:80] = compress40(rows[120*group+:120]);
+      level1[439:400] = rows[639:600];
+      for (group = 0; group < 3; group = group + 1)
+        level2[80*group+:80] = compress40(level1[120*group+:120]);
+      level2[319:240] = level1[439:360];
+      for (group = 0; group < 2; group = group + 1)
+        level3[80*group+:80] = compress40(level2[120*group+:120]);
+      level3[239:160] = level2[319:240];
+      for (group = 0; group < 2; group = group + 1)
+        level4[80*group+:80] = compress40(level3[120*group+:120]);
+      level5[79:0]    = compress40(level4[119:0]);
+      level5[119:80]  = level4[159:120];
+      reduce_sixteen  = compress40(level5);
     end
   endfunction
 
@@ -250,9 +238,9 @@ module ocl_projection (
         );
       end
 
-      // ------------------------------------------------------------------------
-      // Stage 1: resolve the sums, depth check, origin products
-      // ------------------------------------------------------------------------
+      // --------------------------------------------------------------------
+      // Stage 1, origin products
+      // --------------------------------------------------------------------
 
       wire [20:0] high0 = sum[41:21] + {20'd0, sum[42]};
       wire [20:0] high1 = sum[84:64] + {20'd0, sum[85]};
@@ -282,10 +270,8 @@ module ocl_projection (
 
       // Numerator = point + ~sum + ~carry + 2 modulo 2^38. One of the two
       // is added in the free lowest carry bit and the other in stage 2.
-      wire [37:0] x_sum_next   = save_sum38(point0, ~x_product[37:0], ~x_product[75:38]);
-      wire [37:0] x_carry_next = save_carry38(point0, ~x_product[37:0], ~x_product[75:38]) | 38'd1;
-      wire [37:0] y_sum_next   = save_sum38(point1, ~y_product[37:0], ~y_product[75:38]);
-      wire [37:0] y_carry_next = save_carry38(point1, ~y_product[37:0], ~y_product[75:38]) | 38'd1;
+      wire [75:0] x_numerator_rows = compress38({~x_product, point0});
+      wire [75:0] y_numerator_rows = compress38({~y_product, point1});
 
       reg  [37:0] x_sum;
       reg  [37:0] x_carry;
@@ -294,16 +280,16 @@ module ocl_projection (
       reg  [23:0] divisor1;
 
       always @(posedge data_clk[1]) begin
-        x_sum    <= x_sum_next;
-        x_carry  <= x_carry_next;
-        y_sum    <= y_sum_next;
-        y_carry  <= y_carry_next;
+        x_sum    <= x_numerator_rows[37:0];
+        x_carry  <= x_numerator_rows[75:38] | 38'd1;
+        y_sum    <= y_numerator_rows[37:0];
+        y_carry  <= y_numerator_rows[75:38] | 38'd1;
         divisor1 <= depth;
       end
 
-      // ------------------------------------------------------------------------
-      // Stage 2: numerators, split in two halves with the high half duplicated
-      // ------------------------------------------------------------------------
+      // --------------------------------------------------------------------
+      // Stage 2, numerators with a duplicated high half
+      // --------------------------------------------------------------------
 
       wire [19:0] x_low       = {1'b0, x_sum[18:0]} + {1'b0, x_carry[18:0]} + 20'd1;
       wire [18:0] x_high      = x_sum[37:19] + x_carry[37:19];
@@ -327,9 +313,9 @@ module ocl_projection (
         divisor2 <= divisor1;
       end
 
-      // ------------------------------------------------------------------------
-      // Stage 3: quotient range, so that 12 and 10 quotient bits suffice
-      // ------------------------------------------------------------------------
+      // --------------------------------------------------------------------
+      // Stage 3, quotient range for 12 and 10 bits
+      // --------------------------------------------------------------------
 
       wire x_room = (x_value[29:6] < divisor2);
       wire y_room = (y_value[27:4] < divisor2);
@@ -361,9 +347,9 @@ module ocl_projection (
       assign y_bits_chain[9:0]       = y_bits3;
       assign divisor_chain[23:0]     = divisor3;
 
-      // ------------------------------------------------------------------------
-      // Stages 4 to 15: one quotient bit of u and of v each
-      // ------------------------------------------------------------------------
+      // --------------------------------------------------------------------
+      // Stages 4 to 15, one bit of u and of v each
+      // --------------------------------------------------------------------
       //
       // The bit register shifts the numerator's low bits out and the quotient
       // bits in. The last step of each divider keeps no remainder.
@@ -428,9 +414,9 @@ module ocl_projection (
         end
       end
 
-      // ------------------------------------------------------------------------
-      // Stages 12 to 15: depth bin
-      // ------------------------------------------------------------------------
+      // --------------------------------------------------------------------
+      // Stages 12 to 15, depth bin
+      // --------------------------------------------------------------------
 
       wire [23:0] depth_offset = buffer_chain[11] ? walk_mapping[65:42] : walk_mapping[23:0];
       wire [15:0] depth_scale  = buffer_chain[12] ? walk_mapping[81:66] : walk_mapping[39:24];
@@ -490,9 +476,9 @@ module ocl_projection (
         z_fits <= ~depth_below14 & (z_value[15:9] == 7'd0) & (z_value[8:4] != 5'd31);
       end
 
-      // ------------------------------------------------------------------------
+      // --------------------------------------------------------------------
       // Lane state and record
-      // ------------------------------------------------------------------------
+      // --------------------------------------------------------------------
 
       always @(posedge control_clk) begin
         if (reset) begin

@@ -169,7 +169,25 @@ module ocl_sample_queue (
     end
   endgenerate
 
+  // A ring place reads as zero until it is first written after reset, so
+  // the heads never load an unknown value, even into an empty head.
+  reg [HALF-1:0] even_written;
+  reg [HALF-1:0] odd_written;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      even_written <= {HALF{1'b0}};
+      odd_written  <= {HALF{1'b0}};
+    end else begin
+      even_written <= even_written | ({HALF{even_push}} & even_write);
+      odd_written  <= odd_written  | ({HALF{odd_push}}  & odd_write);
+    end
+  end
+
   // Oldest entry of each half, read through one-hot pointers
+  wire [HALF-1:0] even_select = even_read & even_written;
+  wire [HALF-1:0] odd_select  = odd_read & odd_written;
+
   reg [ENTRY-1:0] even_oldest;
   reg [ENTRY-1:0] odd_oldest;
   integer         i;
@@ -178,8 +196,8 @@ module ocl_sample_queue (
     even_oldest = {ENTRY{1'b0}};
     odd_oldest  = {ENTRY{1'b0}};
     for (i = 0; i < HALF; i = i + 1) begin
-      even_oldest = even_oldest | ({ENTRY{even_read[i]}} & even_body[ENTRY*i +: ENTRY]);
-      odd_oldest  = odd_oldest  | ({ENTRY{odd_read[i]}}  & odd_body[ENTRY*i +: ENTRY]);
+      even_oldest = even_oldest | ({ENTRY{even_select[i]}} & even_body[ENTRY*i +: ENTRY]);
+      odd_oldest  = odd_oldest  | ({ENTRY{odd_select[i]}}  & odd_body[ENTRY*i +: ENTRY]);
     end
   end
 
@@ -196,9 +214,8 @@ module ocl_sample_queue (
   // Entries that stay at the head after the pop keep their order, and free
   // head places are filled from the ring, never from the slot of this cycle.
   // The next heads are formed for each pop count from registers alone, and
-  // the pop selects one of them in the last two mux levels. A head with no
-  // entry keeps its old contents, so the grant register never sees an unknown
-  // record.
+  // the pop selects one of them in the last two mux levels. An empty head
+  // may hold any entry, since the valid bit decides.
   localparam HEAD = ENTRY + 72;
 
   reg  [HEAD-1:0] head0_word;
@@ -210,23 +227,19 @@ module ocl_sample_queue (
   wire body_one = body_count != 4'd0;
   wire body_two = body_count > 4'd1;
 
-  wire [HEAD-1:0] first_or_head0  = body_one ? first_word : head0_word;
-  wire [HEAD-1:0] first_or_head1  = body_one ? first_word : head1_word;
-  wire [HEAD-1:0] second_or_head1 = body_two ? second_word : head1_word;
-
   // Nothing popped
-  wire [HEAD-1:0] stay0       = head0_valid ? head0_word : first_or_head0;
-  wire [HEAD-1:0] stay1       = head1_valid ? head1_word : (head0_valid ? first_or_head1 : second_or_head1);
+  wire [HEAD-1:0] stay0       = head0_valid ? head0_word : first_word;
+  wire [HEAD-1:0] stay1       = head1_valid ? head1_word : (head0_valid ? first_word : second_word);
   wire            stay0_valid = head0_valid | body_one;
   wire            stay1_valid = head1_valid | (head0_valid ? body_one : body_two);
 
   // One popped
-  wire [HEAD-1:0] shift0       = head1_valid ? head1_word : first_or_head0;
-  wire [HEAD-1:0] shift1       = head1_valid ? first_or_head1 : second_or_head1;
+  wire [HEAD-1:0] shift0       = head1_valid ? head1_word : first_word;
+  wire [HEAD-1:0] shift1       = head1_valid ? first_word : second_word;
   wire            shift0_valid = head1_valid | body_one;
   wire            shift1_valid = head1_valid ? body_one : body_two;
 
-  // Both popped: first_or_head0 and second_or_head1, valid with the ring
+  // Both popped: the two oldest ring entries
 
   wire pop_none = ~issue0 & ~mark_taken;
   wire pop_two  = issue1;
@@ -235,14 +248,15 @@ module ocl_sample_queue (
     if (reset) begin
       head0_valid <= 1'b0;
       head1_valid <= 1'b0;
-      head0_word  <= {HEAD{1'b0}};
-      head1_word  <= {HEAD{1'b0}};
     end else begin
       head0_valid <= pop_two ? body_one : (pop_none ? stay0_valid : shift0_valid);
       head1_valid <= pop_two ? body_two : (pop_none ? stay1_valid : shift1_valid);
-      head0_word  <= pop_two ? first_or_head0 : (pop_none ? stay0 : shift0);
-      head1_word  <= pop_two ? second_or_head1 : (pop_none ? stay1 : shift1);
     end
+  end
+
+  always @(posedge clk) begin
+    head0_word <= pop_two ? first_word : (pop_none ? stay0 : shift0);
+    head1_word <= pop_two ? second_word : (pop_none ? stay1 : shift1);
   end
 
   always @* begin

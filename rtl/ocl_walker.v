@@ -26,6 +26,12 @@ module ocl_walker (
   // ==========================================================================
   // Sequence
   // ==========================================================================
+  //
+  // A tile first builds its start sums. SETUP adds m0 * i_min, m1 * j_min
+  // and m2 * k_min bit by bit, most significant bit first, into the point,
+  // row and plane sums (the plane sum starts at m3). COMBINE adds the point
+  // into the row sum and LOAD adds the row into the plane sum and copies the
+  // result to all three, so the walk starts 10 cycles after tile_start.
 
   localparam IDLE    = 3'd0;
   localparam SETUP   = 3'd1;
@@ -198,28 +204,27 @@ module ocl_walker (
   end
 
   always @(posedge control_clk) begin
-    if (in_idle)
-      step <= 3'd7;
-    else if (in_setup)
+    if (in_setup)
       step <= step - 3'd1;
+    else
+      step <= 3'd7;
   end
 
+  // Voxel counters, at the box minimum until the walk moves them
   always @(posedge control_clk) begin
-    if (in_idle) begin
-      index_i <= tile_box[7:0];
-      index_j <= tile_box[23:16];
-      index_k <= tile_box[35:32];
-    end else if (in_walk) begin
-      if (~row_end) begin
-        index_i <= index_i + 8'd2;
+    if (~in_walk) begin
+      index_i <= i_min;
+      index_j <= j_min;
+      index_k <= k_min;
+    end else if (~row_end) begin
+      index_i <= index_i + 8'd2;
+    end else begin
+      index_i <= i_min;
+      if (~plane_end) begin
+        index_j <= index_j + 8'd1;
       end else begin
-        index_i <= i_min;
-        if (~plane_end) begin
-          index_j <= index_j + 8'd1;
-        end else begin
-          index_j <= j_min;
-          index_k <= index_k + 4'd1;
-        end
+        index_j <= j_min;
+        index_k <= index_k + 4'd1;
       end
     end
   end
@@ -290,7 +295,8 @@ module ocl_walker (
       wire signed [31:0] m2 = tile_matrix[128*row+95:128*row+64];
       wire signed [31:0] m3 = tile_matrix[128*row+127:128*row+96];
 
-      // Columns, loaded shifted left and walked back during the setup
+      // Columns are loaded shifted left and come back to their value as the
+      // setup steps down the bits of the box minimum.
       reg  [38:0] column0;
       reg  [38:0] column1;
       reg  [34:0] column2;
@@ -345,7 +351,7 @@ module ocl_walker (
       wire [20:0] plane_high_sum = plane_high + plane_operand[41:21] +
                                    {19'd0, {1'b0, plane_carry} + {1'b0, plane_extra}};
 
-      // Point: zero, lane 1 sum in the setup, step, row or plane in the walk
+      // Point sources
       always @(posedge point_clk) begin
         if (in_idle) begin
           point_low   <= 21'd0;

@@ -31,7 +31,7 @@ task automatic tick();
   @(cycle_done);
 endtask
 
-always @(negedge clk) begin
+always @(negedge clk) if (clock_started) begin
   if (load_valid && ready_before && !in_reset && judged)
     accept_beat(load_config, load_data);
 
@@ -43,7 +43,7 @@ always @(negedge clk) begin
 
   if (cycle >= cycle_limit) begin
     fail($sformatf("watchdog: test still running after %0d cycles", cycle_limit));
-    $display("BENCH FAIL");
+    $display("BENCH FAIL: %0d failures", failures);
     $finish;
   end
   -> cycle_done;

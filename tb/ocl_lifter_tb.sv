@@ -78,6 +78,7 @@ module ocl_lifter_tb;
   bit           in_reset_before;
   int           reset_request;
   event         cycle_done;
+  bit           clock_started;
   logic         ready_before;
   logic [63:0]  random_state;
   int           gap_percent;
@@ -164,16 +165,19 @@ module ocl_lifter_tb;
   // ==========================================================================
 
   // The period is split into whole picoseconds so that two phases add up to
-  // the requested period exactly.
+  // the requested period exactly. A simulator may start the clock high, so
+  // falling edges count only once the first rising edge has been made.
   initial begin
     real high_ns;
 
+    clock_started = 1'b0;
     clk = 1'b0;
     period_ns = 0.909;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     forever begin
       #(period_ns - high_ns) clk = 1'b1;
+      clock_started = 1'b1;
       #(high_ns) clk = 1'b0;
     end
   end
@@ -202,6 +206,7 @@ module ocl_lifter_tb;
       "saturation": plan_saturation();
       "gap":        plan_gap();
       "reset":      plan_reset();
+      "random":     plan_random();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

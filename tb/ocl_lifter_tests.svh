@@ -343,6 +343,60 @@ function automatic void plan_reset();
 endfunction
 
 // ============================================================================
+// Random views, boxes, bins and weight shifts
+// ============================================================================
+
+// Each tile gets a camera aimed at the centre of a random box from a random
+// direction and distance, so the projection lands in the tile.
+function automatic void plan_random();
+  int  i_min;
+  int  j_min;
+  int  k_min;
+  int  width;
+  int  depth;
+  int  height;
+  int  column;
+  int  row;
+  real size;
+  real yaw;
+  real distance;
+  real centre [0:2];
+
+  cycle_limit = 40000;
+  gaps(10);
+
+  for (int tile = 0; tile < 8; tile++) begin
+    size   = 0.25 * real'(1 << random_below(3));
+    width  = 1 + random_below(24);
+    depth  = 1 + random_below(24);
+    height = 1 + random_below(8);
+    i_min  = random_below(257 - width);
+    j_min  = random_below(257 - depth);
+    k_min  = random_below(17 - height);
+    centre[0] = size * (real'(i_min) + 0.5 * real'(width));
+    centre[1] = size * (real'(j_min) + 0.5 * real'(depth));
+    centre[2] = size * (real'(k_min) + 0.5 * real'(height));
+    yaw       = real'(random_below(3600)) / 10.0;
+    distance  = 2.0 + real'(random_below(2000)) / 100.0;
+    column    = random_below(400);
+    row       = random_below(120);
+
+    send_camera(yaw,
+                centre[0] - distance * $cos(yaw * 3.14159265358979 / 180.0),
+                centre[1] - distance * $sin(yaw * 3.14159265358979 / 180.0),
+                centre[2] + real'(random_below(200) - 100) / 100.0,
+                40.0 + real'(random_below(80)),
+                real'(column + 8 + random_below(48)),
+                real'(row + 2 + random_below(12)),
+                size);
+    send_box(i_min, i_min + width - 1, j_min, j_min + depth - 1, k_min, k_min + height - 1);
+    send_bins(distance - real'(random_below(800)) / 100.0, 0.5 + real'(random_below(250)) / 100.0,
+              random_below(4));
+    send_tile(column, row, random_below(3));
+  end
+endfunction
+
+// ============================================================================
 // Cases each test must have reached
 // ============================================================================
 
@@ -383,6 +437,7 @@ function automatic void check_reach();
       require(count_sum_high > 0 && count_sum_low > 0, "sums saturated both ways");
     end
     "gap":      require(count_gap_bound >= 2, "a voxel requested again within 12 cycles");
+    "random":   require(count_kept >= 500, "500 samples from random views");
     "reset": begin
       require(count_resets == 4, "four resets");
       require(count_cancelled > 0, "requests granted in the eight cycles before a reset");

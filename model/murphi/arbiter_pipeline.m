@@ -190,28 +190,16 @@ end;
 -- A sample's pixel is chosen when it first reaches head 0 or head 1, since
 -- nothing reads it earlier. This keeps pixels of deeper entries out of the
 -- state.
-function Revealed(decision : Decision; slot : SlotKind) : 0..2;
-var
-  popped : 0..2;
-  count  : 0..2;
+function Unrevealed() : boolean;
 begin
-  popped := Popped(decision);
-  count := 0;
-  for j : QueueIndex do
-    if j >= 2 & j < queueCount & j < popped + 2 then
-      if queue[j].kind = SAMPLE then
-        count := count + 1;
+  for i : 0..1 do
+    if i < queueCount then
+      if queue[i].kind = SAMPLE & isundefined(queue[i].column) then
+        return true;
       end;
     end;
   end;
-  for k : Lane do
-    if queueCount - popped + k < 2 then
-      if (slot = ONE_SAMPLE & k = 0) | slot = TWO_SAMPLES then
-        count := count + 1;
-      end;
-    end;
-  end;
-  return count;
+  return false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -331,14 +319,12 @@ end;
 -- One clock cycle
 -- ----------------------------------------------------------------------------
 
-ruleset slot : SlotKind; first : Position; second : Position;
-        load : LoadEvent; fill : boolean do
+ruleset slot : SlotKind; load : LoadEvent; fill : boolean do
 rule "cycle"
-  (slot = NO_SLOT | (walking & !stall))
+  !Unrevealed()
+  & (slot = NO_SLOT | (walking & !stall))
   & (load != TILE_ORIGIN | loadColumn != 0)
   & (!fill | buffers[loadBuffer].state = EMPTY)
-  & (first = 0 | Revealed(Decide(load = PIXEL_BEAT, loadColumn), slot) >= 1)
-  & (second = 0 | Revealed(Decide(load = PIXEL_BEAT, loadColumn), slot) = 2)
 ==>
 var
   beat     : boolean;
@@ -347,8 +333,6 @@ var
   popped   : 0..2;
   start    : boolean;
   count    : 0..QUEUE_DEPTH + 2;
-  reveal   : 0..2;
-  position : Position;
 begin
   -- grant register outputs of the last decision
   CheckGrant();
@@ -432,19 +416,6 @@ begin
   queueCount := count;
   stall := QUEUE_DEPTH - count < 2;
 
-  -- pixels of samples that reach the head window
-  reveal := 0;
-  for i : 0..1 do
-    if i < count then
-      if queue[i].kind = SAMPLE & isundefined(queue[i].column) then
-        position := (reveal = 0) ? first : second;
-        queue[i].column := position % (COLUMN_LAST + 1);
-        queue[i].row := position / (COLUMN_LAST + 1);
-        reveal := reveal + 1;
-      end;
-    end;
-  end;
-
   -- tile start and buffer loading
   if start then
     buffers[walkTile % 2].state := SAMPLING;
@@ -461,6 +432,28 @@ begin
     loadColumn := (loadColumn + 1) % 4;
   elsif load = TILE_ORIGIN then
     loadColumn := 0;
+  end;
+end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Pixel of a sample reaching the head window
+-- ----------------------------------------------------------------------------
+
+-- This step belongs to the cycle before it and is no clock cycle.
+ruleset position : Position do
+rule "reveal pixel"
+  Unrevealed()
+==>
+begin
+  for i : 0..1 do
+    if i < queueCount then
+      if queue[i].kind = SAMPLE & isundefined(queue[i].column) then
+        queue[i].column := position % (COLUMN_LAST + 1);
+        queue[i].row := position / (COLUMN_LAST + 1);
+        return;
+      end;
+    end;
   end;
 end;
 end;
