@@ -81,9 +81,12 @@ beats follow. Values that are not sent again keep their last value.
 ----------------
 
 ``load_ready`` is a register. It is high when a tile is open, or when no tile
-is open and the next buffer to load is EMPTY. It is low in every cycle in
-which the internal reset is asserted. While no tile is open and the next
-buffer is not EMPTY, configuration beats wait as well.
+is open and the next buffer to load is EMPTY. Its next state is formed from
+the state after the current cycle, so a beat accepted in cycle t (the 512th
+beat of a tile, say) and a buffer released in cycle t are both seen in cycle
+t + 1. It is low in every cycle in which the internal reset is asserted. While
+no tile is open and the next buffer is not EMPTY, configuration beats wait as
+well.
 
 The load stream has the outcomes below wherever requests meet.
 
@@ -94,7 +97,8 @@ Pixel beat with no tile open                                accepted and dropped
 Tile-origin packet while a tile is open                     the open tile is aborted; its buffer restarts LOADING with the
                                                             new packet's staged configuration and origin, at beat 0
 Configuration packet while a tile is open                   accepted; writes the staging set only, for later tiles
-Pixel beat and a sample read on one bank in one cycle       the beat wins; the sample waits one cycle and is tried again
+Pixel beat and a sample read on one bank in one cycle       the beat wins; the sample is tried again in each later cycle,
+                                                            and beats on its two columns hold it at most two cycles
 Two beats in a row                                          every beat is written; a load never waits for a sample
 Load of buffer n while buffer n is walked                   cannot happen: a buffer is loaded only when EMPTY
 ==========================================================  =================================================================
@@ -159,7 +163,10 @@ Bank contents                          kept, but unreachable, since every buffer
 =====================================  =============================================================
 
 No port accepts a transfer while the logic behind it is in reset. A beat
-accepted in cycle P - 1 is discarded with its open tile. The first cycle after
+accepted in cycle P - 1 is discarded with its open tile. Because the staging
+set is cleared, a load source that keeps streaming through a reset of the
+lifter alone must send every configuration packet again before the next
+tile-origin packet. The first cycle after
 reset is the cycle Q whose starting edge samples ``rst_n`` high; a beat
 offered in Q is accepted and processed normally.
 

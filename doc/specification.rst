@@ -259,13 +259,16 @@ configuration slot. A buffer moves through the states below.
 State        Entered when                                                Next
 ===========  ==========================================================  ===========
 EMPTY        reset, or the arbiter consumes the tile's end mark          LOADING
-LOADING      a tile-origin packet is accepted for this buffer            READY
+LOADING      a tile-origin packet is accepted for this buffer, or one    READY
+             arrives while this buffer's tile is open (abort)
 READY        the 512th pixel beat of the tile is accepted                SAMPLING
 SAMPLING     the walker starts the tile                                  EMPTY
 ===========  ==========================================================  ===========
 
 Tiles are loaded into the buffers alternately and walked in the order in which
-they were loaded. The walker starts a READY tile while the previous tile's
+they were loaded. The pointer to the next buffer to load moves when the 512th
+beat of a tile is accepted. An aborted tile's buffer stays LOADING and
+restarts at beat 0 with the new packet's configuration. The walker starts a READY tile while the previous tile's
 samples are still draining, since every sample carries its buffer bit.
 
 6.2 Configuration Staging
@@ -301,7 +304,8 @@ stages, so their order at the banks is their order at the arbiter.
 
 Kept samples enter a first-in first-out queue of 16 entries in walk order, lane
 0 before lane 1. A mark-only slot enters as one mark entry. When the queue
-cannot take two more entries, a registered stall freezes the walker and the
+cannot take two more entries after the current cycle's pops and pushes, a
+registered stall freezes the walker and the
 whole projection pipeline by gating their clock, so no entry is ever lost. The
 depth of 16 is set by the sustained rate in section 13.
 
@@ -332,7 +336,9 @@ so the decision closes in one cycle.
 Two tiles can keep the same voxel (the views of neighbouring cameras overlap),
 and the voxel buffer reads a voxel at grant time and writes it when the result
 arrives. The arbiter therefore grants the first sample after a mark no earlier
-than 10 cycles after the last sample grant before the mark. Within one tile a
+than 10 cycles after the last sample grant before the mark. The count runs
+from grant to grant, so the marks of empty tiles in between do not restart it,
+and it starts expired after reset. Within one tile a
 voxel is walked once, so any two requests for one voxel are at least 10 cycles
 apart, one more than the result latency. This costs at most 10 cycles a tile.
 
@@ -587,3 +593,22 @@ its outputs in that cycle. The arbiter's grant register holds, in cycle G, the
 bank commands of the eight depth banks (enable, write, address), the two lanes'
 valid bits and records, and the depth fields of a load beat being written.
 The weight unit and the broadcast take everything from that register.
+
+15. Protocol Models
+===================
+
+The tile-buffer messages and the arbiter pipeline were model-checked in Murphi
+before the arbiter RTL was trusted (``make model``, described in
+``doc/models.rst``). The models found no ownership, data, order or deadlock
+fault once the following readings were fixed, and each is now part of this
+specification or the interface specification.
+
+#. ``load_ready`` is formed from the state after the current cycle.
+#. The load pointer moves with the 512th beat, and an aborted tile's buffer
+   stays LOADING.
+#. The stall counts free entries after the current cycle's pops and pushes.
+#. The tile gap runs from grant to grant and starts expired after reset.
+#. A sample blocked by load beats waits up to two cycles, and up to 10 with the
+   tile gap.
+#. The staging set is cleared by reset, so the source sends the configuration
+   again after a reset of the lifter alone.

@@ -166,8 +166,8 @@ module ocl_projection (
     .gated_clk (control_clk)
   );
 
-  reg  [LAST:1]   mark;
-  wire [LAST-1:0] mark_in = {mark[LAST-1:1], walk_mark};
+  reg  [LAST:1]     mark;
+  wire [LAST-1:0]   mark_in = {mark[LAST-1:1], walk_mark};
   wire [2*LAST-1:0] alive_in;
 
   always @(posedge control_clk) begin
@@ -213,7 +213,7 @@ module ocl_projection (
   // Lanes
   // ==========================================================================
 
-  wire [1:0]           keep;
+  wire [1:0]             keep;
   wire [2*REC_WIDTH-1:0] records;
 
   genvar lane;
@@ -221,7 +221,7 @@ module ocl_projection (
   generate
     for (lane = 0; lane < 2; lane = lane + 1) begin : lanes
 
-      wire [128:0]  sum = lane ? walk_sum1 : walk_sum0;
+      wire [128:0]    sum = lane ? walk_sum1 : walk_sum0;
       reg  [LAST:1]   alive;
       wire [LAST-1:0] alive_from = {alive[LAST-1:1], walk_valid[lane]};
       wire [LAST:1]   data_clk;

@@ -31,7 +31,7 @@ module ocl_walker (
   // and m2 * k_min bit by bit, most significant bit first, into the point,
   // row and plane sums (the plane sum starts at m3). COMBINE adds the point
   // into the row sum and LOAD adds the row into the plane sum and copies the
-  // result to all three, so the walk starts 10 cycles after tile_start.
+  // result to all three. The first walk cycle is 11 cycles after tile_start.
 
   localparam IDLE    = 3'd0;
   localparam SETUP   = 3'd1;
@@ -77,7 +77,8 @@ module ocl_walker (
   wire walk_row   = in_walk & row_end & ~plane_end;
   wire walk_plane = in_walk & row_end & plane_end & ~tile_end;
 
-  assign walker_idle = in_idle;
+  // A new tile may start while the mark of the last one is being sent
+  assign walker_idle = in_idle | in_mark;
 
   // ==========================================================================
   // Clock gates
@@ -85,12 +86,12 @@ module ocl_walker (
 
   wire run = ~stall;
 
-  wire point_enable  = run & ((in_idle & tile_start) | (in_setup & step_i) | in_load | in_walk);
-  wire row_enable    = run & ((in_idle & tile_start) | (in_setup & step_j) | in_combine | in_load |
+  wire point_enable  = run & (tile_start | (in_setup & step_i) | in_load | in_walk);
+  wire row_enable    = run & (tile_start | (in_setup & step_j) | in_combine | in_load |
                               walk_row | walk_plane);
-  wire plane_enable  = run & ((in_idle & tile_start) | (in_setup & step_k) | in_load | walk_plane);
-  wire shift_enable  = run & ((in_idle & tile_start) | (in_setup & (step != 3'd0)));
-  wire narrow_enable = run & ((in_idle & tile_start) | (in_setup & ~step[2] & (step != 3'd0)));
+  wire plane_enable  = run & (tile_start | (in_setup & step_k) | in_load | walk_plane);
+  wire shift_enable  = run & (tile_start | (in_setup & (step != 3'd0)));
+  wire narrow_enable = run & (tile_start | (in_setup & ~step[2] & (step != 3'd0)));
   wire slot_enable   = run & in_walk;
 
   wire control_clk;
@@ -198,6 +199,7 @@ module ocl_walker (
         COMBINE: state <= LOAD;
         LOAD:    state <= WALK;
         WALK:    if (row_end & plane_end & tile_end) state <= MARK;
+        MARK:    state <= tile_start ? (box_empty ? MARK : SETUP) : IDLE;
         default: state <= IDLE;
       endcase
     end
@@ -302,7 +304,7 @@ module ocl_walker (
       reg  [34:0] column2;
 
       always @(posedge column_clk) begin
-        if (in_idle) begin
+        if (tile_start) begin
           column0 <= {m0, 7'd0};
           column1 <= {m1, 7'd0};
         end else begin
@@ -312,7 +314,7 @@ module ocl_walker (
       end
 
       always @(posedge narrow_clk) begin
-        if (in_idle)
+        if (tile_start)
           column2 <= {m2, 3'd0};
         else
           column2 <= {column2[34], column2[34:1]};
@@ -353,7 +355,7 @@ module ocl_walker (
 
       // Point sources
       always @(posedge point_clk) begin
-        if (in_idle) begin
+        if (tile_start) begin
           point_low   <= 21'd0;
           point_high  <= 21'd0;
           point_carry <= 1'b0;
@@ -377,7 +379,7 @@ module ocl_walker (
       end
 
       always @(posedge row_clk) begin
-        if (in_idle) begin
+        if (tile_start) begin
           row_low   <= 21'd0;
           row_high  <= 21'd0;
           row_carry <= 1'b0;
@@ -393,7 +395,7 @@ module ocl_walker (
       end
 
       always @(posedge plane_clk) begin
-        if (in_idle) begin
+        if (tile_start) begin
           plane_low   <= m3[20:0];
           plane_high  <= {{10{m3[31]}}, m3[31:21]};
           plane_carry <= 1'b0;

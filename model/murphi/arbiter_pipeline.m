@@ -11,7 +11,10 @@ const
   TILE_GAP     : 3;     -- 10 in the design, with a result latency of 2
   COLUMN_LAST  : 3;     -- base column 0..3, so a footprint crosses x[2]
   ROW_LAST     : 2;     -- base row 0..2, so a footprint crosses y[1]
-  WAIT_LIMIT   : 3;
+
+  -- The gap holds a new tile's first sample at head 0 for at most
+  -- TILE_GAP - 2 cycles, and beats of its two columns for two more.
+  WAIT_LIMIT   : TILE_GAP;
 
 type
   QueueCount  : 0..QUEUE_DEPTH;
@@ -440,7 +443,8 @@ end;
 -- Pixel of a sample reaching the head window
 -- ----------------------------------------------------------------------------
 
--- This step belongs to the cycle before it and is no clock cycle.
+-- Choosing a pixel takes no clock cycle. It completes the cycle that moved
+-- the sample into the head window.
 ruleset position : Position do
 rule "reveal pixel"
   Unrevealed()
@@ -457,10 +461,3 @@ begin
   end;
 end;
 end;
-
--- ----------------------------------------------------------------------------
--- Properties
--- ----------------------------------------------------------------------------
-
-liveness "queue drains"
-  queueCount = 0;

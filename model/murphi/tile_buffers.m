@@ -7,9 +7,9 @@
 -- ----------------------------------------------------------------------------
 
 const
-  TILE_BEATS    : 2;    -- 512 in the design
-  TILE_SAMPLES  : 2;
-  ITEM_DEPTH    : 3;    -- samples and marks between walker and arbiter
+  TILE_BEATS    : 3;    -- 512 in the design
+  TILE_SAMPLES  : 3;
+  ITEM_DEPTH    : 4;    -- samples and marks between walker and arbiter
   WRITE_DEPTH   : 2;    -- beats between load unit and arbiter
 
 type
@@ -20,13 +20,16 @@ type
   ItemCount   : 0..ITEM_DEPTH;
   WriteCount  : 0..WRITE_DEPTH;
   LoadedCount : 0..2;
+  ConfigValue : 0..2;   -- 0 after reset, packets send 1 and 2 in turn
 
   BufferState : enum { EMPTY, LOADING, READY, SAMPLING };
   ItemKind    : enum { SAMPLE, MARK };
 
   Buffer : record
-    state : BufferState;
-    tile  : TileId;
+    state  : BufferState;
+    tile   : TileId;
+    config : ConfigValue;   -- configuration slot
+    expect : ConfigValue;   -- what the tile was sent with
   end;
 
   Item : record
@@ -47,45 +50,51 @@ type
 
 var
   -- image backbone, not reset with the block
-  sourceTile   : TileId;
-  sourceBeats  : BeatCount;
+  sourceTile    : TileId;
+  sourceBeats   : BeatCount;
+  sourceConfig  : ConfigValue;
 
   -- load unit
-  tileOpen     : boolean;
-  openTile     : TileId;
-  beatCount    : BeatCount;
+  staging       : ConfigValue;
+  tileOpen      : boolean;
+  openTile      : TileId;
+  beatCount     : BeatCount;
 
   -- tile manager
-  buffers      : array[BufferId] of Buffer;
-  nextLoad     : BufferId;
-  nextWalk     : BufferId;
+  buffers       : array[BufferId] of Buffer;
+  nextLoad      : BufferId;
+  nextWalk      : BufferId;
 
   -- walker
-  walking      : boolean;
-  walkBuffer   : BufferId;
-  walkTile     : TileId;
-  walkSamples  : SampleCount;
+  walking       : boolean;
+  walkBuffer    : BufferId;
+  walkTile      : TileId;
+  walkSamples   : SampleCount;
 
   -- messages in flight
-  writes       : array[0..WRITE_DEPTH-1] of Write;
-  writeCount   : WriteCount;
-  items        : array[0..ITEM_DEPTH-1] of Item;
-  itemCount    : ItemCount;
-  releasing    : boolean;
-  releaseBuffer: BufferId;
+  writes        : array[0..WRITE_DEPTH-1] of Write;
+  writeCount    : WriteCount;
+  items         : array[0..ITEM_DEPTH-1] of Item;
+  itemCount     : ItemCount;
+  releasing     : boolean;
+  releaseBuffer : BufferId;
 
-  -- load order, kept for the order check
-  loadedTiles  : array[0..1] of TileId;
-  loadedCount  : LoadedCount;
+  -- load order and configuration, kept for the checks
+  loadedTiles   : array[0..1] of TileId;
+  loadedCount   : LoadedCount;
+  configSent    : boolean;
 
-  -- One reset is allowed, so that deadlock and liveness are checked on
-  -- paths without a reset. A reset at the start state reaches every state.
-  resetUsed    : boolean;
+  -- One reset is allowed, so that deadlock and liveness are checked on the
+  -- paths after it. A reset in the start state is such a path, so no state
+  -- escapes the check.
+  resetUsed     : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
 -- ----------------------------------------------------------------------------
 
+-- The load_ready register takes the next-state tile and buffer values, so in
+-- every cycle it equals this function of that cycle's state.
 function LoadReady() : boolean;
 begin
   return tileOpen | buffers[nextLoad].state = EMPTY;
@@ -108,6 +117,8 @@ end;
 
 procedure ResetBlock();
 begin
+  staging := 0;
+  configSent := false;
   tileOpen := false;
   undefine openTile;
   undefine beatCount;
@@ -115,6 +126,8 @@ begin
   for b : BufferId do
     buffers[b].state := EMPTY;
     undefine buffers[b].tile;
+    undefine buffers[b].config;
+    undefine buffers[b].expect;
   end;
   nextLoad := 0;
   nextWalk := 0;
@@ -169,6 +182,7 @@ startstate
 begin
   sourceTile := 0;
   sourceBeats := 0;
+  sourceConfig := 1;
   resetUsed := false;
   ResetBlock();
 end;
@@ -176,6 +190,17 @@ end;
 -- ----------------------------------------------------------------------------
 -- Load stream
 -- ----------------------------------------------------------------------------
+
+-- Matrix, box and bin mapping packets are one packet here, since they are
+-- handled alike.
+rule "configuration packet accepted"
+  LoadReady()
+==>
+begin
+  staging := sourceConfig;
+  configSent := true;
+  sourceConfig := 3 - sourceConfig;
+end;
 
 -- The backbone may start a new tile at any beat, which is how an abort
 -- reaches the block.
@@ -197,6 +222,8 @@ begin
     buffers[nextLoad].state := LOADING;
   end;
   buffers[nextLoad].tile := sourceTile;
+  buffers[nextLoad].config := staging;
+  buffers[nextLoad].expect := configSent ? 3 - sourceConfig : 0;
 
   tileOpen := true;
   openTile := sourceTile;
@@ -259,6 +286,8 @@ rule "walker starts tile"
 begin
   assert loadedCount > 0 & loadedTiles[0] = buffers[nextWalk].tile
     "tile walked out of load order";
+  assert buffers[nextWalk].config = buffers[nextWalk].expect
+    "tile walked with another configuration";
   if loadedCount = 2 then
     loadedTiles[0] := loadedTiles[1];
   else
@@ -336,6 +365,8 @@ begin
   end;
   buffers[releaseBuffer].state := EMPTY;
   undefine buffers[releaseBuffer].tile;
+  undefine buffers[releaseBuffer].config;
+  undefine buffers[releaseBuffer].expect;
   releasing := false;
   undefine releaseBuffer;
 end;
