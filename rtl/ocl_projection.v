@@ -40,7 +40,7 @@ module ocl_projection (
   output reg  [REC_WIDTH-1:0] slot_record1;
 
   // ==========================================================================
-  // Arithmetic helpers
+  // Arithmetic functions
   // ==========================================================================
 
   // Carry-save adders from three packed rows to {carry, sum}, 38 bits for

@@ -292,10 +292,10 @@ module ocl_walker (
   generate
     for (row = 0; row < 3; row = row + 1) begin : sums
 
-      wire signed [31:0] m0 = tile_matrix[128*row+31:128*row];
-      wire signed [31:0] m1 = tile_matrix[128*row+63:128*row+32];
-      wire signed [31:0] m2 = tile_matrix[128*row+95:128*row+64];
-      wire signed [31:0] m3 = tile_matrix[128*row+127:128*row+96];
+      wire [31:0] m0 = tile_matrix[128*row+31:128*row];
+      wire [31:0] m1 = tile_matrix[128*row+63:128*row+32];
+      wire [31:0] m2 = tile_matrix[128*row+95:128*row+64];
+      wire [31:0] m3 = tile_matrix[128*row+127:128*row+96];
 
       // Columns are loaded shifted left and come back to their value as the
       // setup steps down the bits of the box minimum.
