@@ -84,7 +84,10 @@ beats follow. Values that are not sent again keep their last value.
 is open and the next buffer to load is EMPTY. Its next state is formed from
 the state after the current cycle, so a beat accepted in cycle t (the 512th
 beat of a tile, say) and a buffer released in cycle t are both seen in cycle
-t + 1. It is low in every cycle in which the internal reset is asserted. While
+t + 1. For that reason ``load_valid`` and ``load_config`` reach the
+``load_ready`` register directly, besides their input register, which is the
+one exception to registered inputs. It is low in every cycle in which the
+internal reset is asserted. While
 no tile is open and the next buffer is not EMPTY, configuration beats wait as
 well.
 

@@ -76,9 +76,8 @@ module ocl_load_unit (
   wire [127:0] word_a      = beat_depth[127:0];
   wire [2:0]   packet_type = beat_depth[130:128];
 
-  // The internal reset is left out of accept to keep it off the arbiter's
-  // decision. Every register fed from here has reset priority, and the grant
-  // register masks the reservation in a reset cycle.
+  // Accept leaves out the internal reset, since every register fed from it
+  // has reset priority.
   wire accept        = beat_valid & beat_ready;
   wire config_accept = accept & beat_config;
   wire pixel_accept  = accept & ~beat_config;

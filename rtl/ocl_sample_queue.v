@@ -239,8 +239,7 @@ module ocl_sample_queue (
   wire            shift0_valid = head1_valid | body_one;
   wire            shift1_valid = head1_valid ? body_one : body_two;
 
-  // Both popped: the two oldest ring entries
-
+  // Both popped, the two oldest ring entries move up
   wire pop_none = ~issue0 & ~mark_taken;
   wire pop_two  = issue1;
 
@@ -274,8 +273,8 @@ module ocl_sample_queue (
   // Pointers, fill and stall
   // --------------------------------------------------------------------------
 
-  // The stall compares are formed for each pop count and the pop selects one,
-  // which keeps the decision off the adder.
+  // The ring count and the stall compare are formed for each pop count and
+  // the pop selects one, which keeps the decision off the adders.
   wire [4:0] fill = {4'b0, head0_valid} + {4'b0, head1_valid} + {1'b0, body_count} + {3'b0, push};
 
   wire [3:0] filled      = body_count + {2'b0, push};
