@@ -22,7 +22,7 @@ check-lock:
 	signoff lock
 
 bench-lifter:
-	signoff run signoff/ocl_lifter.toml --only lock,design,bench --out build/ci/lifter_bench
+	signoff run signoff/ocl_lifter.toml --only lock,design,bench,coverage,mutants --out build/ci/lifter_bench
 
 bench-sampler:
 	signoff run signoff/ocl_sampler.toml --only lock,design,bench --out build/ci/sampler_bench
