@@ -1,0 +1,160 @@
+# ============================================================================
+# checks.mk : scan shift, four-state and Vt mix checks
+# ============================================================================
+
+CHECK_DIR    := build/checks
+CELL_MODELS  := $(CHECK_DIR)/models/cells.v
+SIM_MODELS   := $(wildcard sim/models/*.v)
+SCAN_TIMEOUT ?= 3600
+
+# Databases checked
+# The top is checked on its routed database, the partition on its routed one
+# or, until that exists, on its placed one. Any other database can be named on
+# the command line.
+SAMPLER_DB := $(firstword $(wildcard build/ocl_sampler/final/final.odb build/ocl_sampler/place.odb))
+LIFTER_DB  := $(wildcard build/ocl_lifter/final/final.odb)
+
+SCAN_DB_ocl_sampler       ?= $(SAMPLER_DB)
+SCAN_DB_ocl_lifter        ?= $(LIFTER_DB)
+VT_DB_ocl_sampler         ?= $(SAMPLER_DB)
+VT_DB_ocl_lifter          ?= $(LIFTER_DB)
+FOUR_STATE_DB_ocl_sampler ?= $(SAMPLER_DB)
+FOUR_STATE_DB_ocl_lifter  ?= $(LIFTER_DB)
+
+.PHONY: checks check-four-state
+
+checks: check-scan-ocl_sampler check-scan-ocl_lifter check-four-state \
+        check-vt-mix-ocl_sampler check-vt-mix-ocl_lifter
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+# Functional models of the LVT and SLVT cells, read from their Liberty. The
+# clock gate has no function there and comes from sim/models.
+MODEL_LIBERTY := $(foreach vt,LVT SLVT,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz)
+
+$(CELL_MODELS): mk/checks.mk
+	@mkdir -p $(@D)
+	@echo "cell models: $@"
+	@$(YOSYS) -p "$(foreach lib,$(MODEL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
+	  || { echo "cell models: FAIL, yosys could not read the Liberty files"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+# Level, scan port count, blocks whose chains and netlists it contains
+define scan_rules
+
+.PHONY: scan-trace-$(1) check-scan-$(1)
+
+scan-trace-$(1): $(foreach block,$(3),scan-trace-$(block))
+	@test -n "$$(SCAN_DB_$(1))" -a -f "$$(SCAN_DB_$(1))" \
+	  || { echo "check-scan-$(1): FAIL, no database of $(1) at '$$(SCAN_DB_$(1))', name one with SCAN_DB_$(1)="; exit 1; }
+	@mkdir -p $(CHECK_DIR)/scan/$(1)
+	@echo "check-scan-$(1): tracing $$(SCAN_DB_$(1))"
+	CHECK_DB=$$(SCAN_DB_$(1)) CHECK_OUT=$(CHECK_DIR)/scan/$(1) \
+	  CHECK_BLOCK_CHAINS="$(foreach block,$(3),$(CHECK_DIR)/scan/$(block)/chains.txt)" \
+	  $$(OPENROAD) scripts/scan_shift_sim.tcl 2>&1 | tee $(CHECK_DIR)/scan/$(1)/trace.log \
+	  || { echo "check-scan-$(1): FAIL, chains could not be traced"; exit 1; }
+
+check-scan-$(1): scan-trace-$(1) $(CELL_MODELS)
+	iverilog -g2005 -DDESIGN=$(1) -Pscan_shift_tb.WIDTH=$(2) -s scan_shift_tb \
+	  -o $(CHECK_DIR)/scan/$(1)/sim.vvp tests/scan/scan_shift_tb.v \
+	  $(CHECK_DIR)/scan/$(1)/netlist.v $(CHECK_DIR)/scan/$(1)/physical.v \
+	  $(foreach block,$(3),$(CHECK_DIR)/scan/$(block)/netlist.v) $(CELL_MODELS) $(SIM_MODELS) \
+	  || { echo "check-scan-$(1): FAIL, the netlist does not compile"; exit 1; }
+	{ timeout $(SCAN_TIMEOUT) vvp -n $(CHECK_DIR)/scan/$(1)/sim.vvp +table=$(CHECK_DIR)/scan/$(1)/chains.hex 2>&1 \
+	  || echo "simulation ended with code $$$$?"; } | tee $(CHECK_DIR)/scan/$(1)/sim.log
+	@grep -q "^SCAN SHIFT PASS" $(CHECK_DIR)/scan/$(1)/sim.log \
+	  || { echo "check-scan-$(1): FAIL, see $(CHECK_DIR)/scan/$(1)/sim.log"; exit 1; }
+	@echo "check-scan-$(1): pass"
+
+endef
+
+$(eval $(call scan_rules,ocl_sampler,4,))
+$(eval $(call scan_rules,ocl_lifter,24,ocl_sampler))
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+# The RTL runs alone, then with each netlist that exists: the partition's in
+# place of its RTL, and the top's with the partition's. FOUR_STATE_REPLACE
+# names RTL files that stand in for those of the same name.
+FOUR_STATE_REPLACE ?=
+FOUR_STATE_RTL = $(foreach file,$(RTL_ocl_lifter),\
+  $(or $(filter %/$(notdir $(file)),$(FOUR_STATE_REPLACE)),$(file)))
+
+four_state_files_rtl     = $(FOUR_STATE_RTL)
+four_state_files_sampler = $(filter-out %/ocl_sampler.v,$(FOUR_STATE_RTL)) \
+  $(CHECK_DIR)/four_state/ocl_sampler/netlist.v $(CHECK_DIR)/four_state/ocl_sampler/physical.v
+four_state_files_lifter  = $(CHECK_DIR)/four_state/ocl_lifter/netlist.v \
+  $(CHECK_DIR)/four_state/ocl_lifter/physical.v $(CHECK_DIR)/four_state/ocl_sampler/netlist.v
+
+.PHONY: four-state-netlist-ocl_sampler four-state-netlist-ocl_lifter \
+        four-state-rtl four-state-sampler four-state-lifter
+
+# Level
+define four_state_netlist
+
+four-state-netlist-$(1):
+	@test -n "$$(FOUR_STATE_DB_$(1))" -a -f "$$(FOUR_STATE_DB_$(1))" \
+	  || { echo "check-four-state: FAIL, no database of $(1) at '$$(FOUR_STATE_DB_$(1))', name one with FOUR_STATE_DB_$(1)="; exit 1; }
+	@mkdir -p $(CHECK_DIR)/four_state/$(1)
+	CHECK_DB=$$(FOUR_STATE_DB_$(1)) CHECK_OUT=$(CHECK_DIR)/four_state/$(1) CHECK_NETLIST_ONLY=1 \
+	  $$(OPENROAD) scripts/scan_shift_sim.tcl > $(CHECK_DIR)/four_state/$(1)/netlist.log 2>&1 \
+	  || { cat $(CHECK_DIR)/four_state/$(1)/netlist.log; echo "check-four-state: FAIL, no netlist of $(1)"; exit 1; }
+
+endef
+
+# Run, netlists it needs
+define four_state_run
+
+four-state-$(1): $(CELL_MODELS) $(2)
+	$$(foreach file,$$(FOUR_STATE_REPLACE),$$(if $$(filter %/$$(notdir $$(file)),$$(RTL_ocl_lifter)),,\
+	  $$(error check-four-state: FAIL, $$(file) replaces no file of design.json)))
+	@mkdir -p $(CHECK_DIR)/four_state/$(1)
+	iverilog -g2005 -Irtl -s four_state_tb -o $(CHECK_DIR)/four_state/$(1)/sim.vvp \
+	  tests/four_state/four_state_tb.v $$(four_state_files_$(1)) $(CELL_MODELS) $(SIM_MODELS) \
+	  || { echo "check-four-state: FAIL, run $(1) does not compile"; exit 1; }
+	{ timeout 1800 vvp -n $(CHECK_DIR)/four_state/$(1)/sim.vvp 2>&1 || echo "simulation ended with code $$$$?"; } \
+	  | tee $(CHECK_DIR)/four_state/$(1)/sim.log
+	@grep -q "^FOUR STATE PASS" $(CHECK_DIR)/four_state/$(1)/sim.log \
+	  || { echo "check-four-state: FAIL in run $(1), see $(CHECK_DIR)/four_state/$(1)/sim.log"; exit 1; }
+
+endef
+
+$(eval $(call four_state_netlist,ocl_sampler))
+$(eval $(call four_state_netlist,ocl_lifter))
+$(eval $(call four_state_run,rtl,))
+$(eval $(call four_state_run,sampler,four-state-netlist-ocl_sampler))
+$(eval $(call four_state_run,lifter,four-state-netlist-ocl_sampler four-state-netlist-ocl_lifter))
+
+FOUR_STATE_RUNS = rtl $(if $(FOUR_STATE_DB_ocl_sampler),sampler) \
+  $(if $(and $(FOUR_STATE_DB_ocl_sampler),$(FOUR_STATE_DB_ocl_lifter)),lifter)
+
+check-four-state: $(foreach run,$(FOUR_STATE_RUNS),four-state-$(run))
+	$(if $(filter sampler,$(FOUR_STATE_RUNS)),,@echo "check-four-state: no database of ocl_sampler, its netlist not simulated")
+	$(if $(filter lifter,$(FOUR_STATE_RUNS)),,@echo "check-four-state: no database of ocl_lifter, its netlist not simulated")
+	@echo "check-four-state: pass, runs $(FOUR_STATE_RUNS)"
+
+# ----------------------------------------------------------------------------
+# Vt mix
+# ----------------------------------------------------------------------------
+define vt_rules
+
+.PHONY: check-vt-mix-$(1)
+check-vt-mix-$(1):
+	@test -n "$$(VT_DB_$(1))" -a -f "$$(VT_DB_$(1))" \
+	  || { echo "check-vt-mix-$(1): FAIL, no database of $(1) at '$$(VT_DB_$(1))', name one with VT_DB_$(1)="; exit 1; }
+	CHECK_DB=$$(VT_DB_$(1)) $$(OPENROAD) scripts/check_vt_mix.tcl \
+	  || { echo "check-vt-mix-$(1): FAIL"; exit 1; }
+
+endef
+
+$(eval $(call vt_rules,ocl_sampler))
+$(eval $(call vt_rules,ocl_lifter))

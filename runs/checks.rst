@@ -1,0 +1,262 @@
+==============================================
+Project Checks: Scan Shift, Four-State, Vt Mix
+==============================================
+
+1. Checks
+=========
+
+The sign-off command leaves three things to the project: a scan shift
+simulation through every chain, a short four-state simulation in which no
+control output is unknown after reset, and the Vt mix limit of the
+specification (SLVT at most 32% of cells). Each is a ``make`` target of
+``mk/checks.mk`` that exits non-zero with a line containing ``FAIL`` on a miss,
+and also when it cannot run (no database, a netlist that does not compile, a
+crash or a time-out). ``make checks`` runs all five, so it fails until the
+top's routed database exists.
+
+The targets are listed below.
+
+=============================  ==============================  ============================================
+Target                         Script                          Input
+=============================  ==============================  ============================================
+``check-scan-ocl_sampler``     ``scripts/scan_shift_sim.tcl``  partition database, netlist written from it
+``check-scan-ocl_lifter``      same                            top database and the partition's
+``check-four-state``           ``scripts/scan_shift_sim.tcl``  RTL of ``design.json``, then each netlist
+                               (netlist only)                  that exists
+``check-vt-mix-ocl_sampler``   ``scripts/check_vt_mix.tcl``    partition database
+``check-vt-mix-ocl_lifter``    same                            top database
+=============================  ==============================  ============================================
+
+The partition is checked on ``build/ocl_sampler/final/final.odb`` once it
+exists, and until then on ``build/ocl_sampler/place.odb``. The top is checked
+on ``build/ocl_lifter/final/final.odb`` only. Another database is named on the
+command line, for example
+``make check-scan-ocl_lifter SCAN_DB_ocl_lifter=build/ocl_lifter/place.odb``
+(``VT_DB_*`` and ``FOUR_STATE_DB_*`` likewise).
+
+Netlists are simulated with Icarus Verilog and zero-delay cell models. The
+models of the LVT and SLVT cells are written by Yosys from the TT Liberty
+files (``read_liberty``) into ``build/checks/models/cells.v``. The clock gate
+has no function there and comes from ``sim/models``, as do the SRAM models.
+Taps, fill and decaps get empty modules. A cell with no model stops the
+compile, so the check fails.
+
+2. Scan Shift Simulation
+========================
+
+2.1 Method
+----------
+
+OpenROAD reads the database, writes its netlist with ``write_verilog`` and
+traces every chain from its ``scan_in`` port. Each step searches the buffer
+tree of one net (``BUF``, ``HB``, ``INV``, ``CKINV`` cells) for the one scan
+load on it: an ``SI`` pin, a chain input of a hardened block, or a
+``scan_out`` port. Functional loads of the same net are passed over. The
+trace fails when a net has no scan load or more than one, when a chain
+loops, when a ``scan_out`` is reached twice or never, and when a scan flop
+lies on no chain. Every ``SDFHx1`` drives only ``QN``, so each flop inverts,
+and the inversion of a chain is the parity of its flops and inverters.
+
+At the top, a chain that enters a partition's ``scan_in`` pin continues at
+the ``scan_out`` pin that the partition's own trace gives, with the
+partition's length and inversion added. The top's simulation links the
+partition's netlist, so all 24 chains are shifted through real partition
+logic.
+
+The testbench (``tests/scan/scan_shift_tb.v``) holds ``scan_en`` at 1, runs
+the clock at 10 ns and drives every ``scan_in`` with three segments:
+alternating bits and then a single walking one, each 8 bits longer than the
+longest chain, and then 64 bits of a 16-bit LFSR seeded differently for
+every input. Each ``scan_out`` is compared in every cycle with the bit that
+entered its chain exactly the traced length earlier, inverted where the
+trace says so. Flops start unknown, so a chain that is shorter or longer
+than traced, cut, crossed with another, or not shifting shows wrong or
+unknown bits. The functional inputs are left open, which the scan flops
+ignore while ``SE`` is high.
+
+2.2 Result
+----------
+
+The partition's placed database gave the chains below, all passing
+(``make check-scan-ocl_sampler``, exit 0, 52 s).
+
+=================  =================  ======  =============  ======
+Chain input        Chain output       Flops   Inversion      Result
+=================  =================  ======  =============  ======
+``scan_in[0]``     ``scan_out[0]``    448     not inverted   pass
+``scan_in[1]``     ``scan_out[1]``    448     not inverted   pass
+``scan_in[2]``     ``scan_out[2]``    448     not inverted   pass
+``scan_in[3]``     ``scan_out[3]``    449     inverted       pass
+=================  =================  ======  =============  ======
+
+All 1,793 scan flops lie on the four chains, and 1,429 shift cycles were
+run. The top has no routed database yet, so ``make check-scan-ocl_lifter``
+fails with ``FAIL, no database of ocl_lifter``. Its path was run on the top's
+placed database of that time (``build/ocl_lifter/place.odb``), which holds
+a trial placement of a simplified top with 716 scan flops, not the RTL. All
+24 chains were traced and passed in 4 minutes: 16 through the four
+partitions (448, 448, 448 and 449 flops each) and 8 of the top's own (89 or
+90 flops).
+
+3. Four-State Simulation
+========================
+
+3.1 Method
+----------
+
+The testbench (``tests/four_state/four_state_tb.v``) instantiates
+``ocl_lifter`` with every register and memory word starting unknown. It holds
+``rst_n`` low for 4 cycles, then sends the five configuration packets, a
+tile-origin packet and the tile's 512 pixel beats. The box holds two voxels
+that project into the tile at depth 4.0, so one merged request (both lanes)
+is made and one result returns. From the first cycle after reset to cycle
+1,000 every output below is checked on the falling edge of every cycle. The
+run fails if any is unknown in any of those cycles, or if no request is made.
+
+The outputs checked are listed below.
+
+==============  ===========  ==================================================
+Output          Kind         Why it must be known
+==============  ===========  ==================================================
+``load_ready``  control      handshake of the load stream
+``acc_valid``   control      starts the voxel buffer's read-modify-write
+``acc_voxel``   data         reads zero on a lane that is not valid
+``res_data``    data         reads zero on a lane with no result
+==============  ===========  ==================================================
+
+``res_data`` is the four partitions' ``result_data``, so the partition's
+result port is checked in every run. ``scan_out`` is not checked, because in
+``func`` it shows data registers that have no reset.
+
+The runs are listed below. The partition's netlist is simulated in place of
+its RTL inside the top's RTL, and the top's netlist is simulated with the
+partition's netlist once the top's routed database exists.
+
+========  ===============================================  ============
+Run       Design                                           Result
+========  ===============================================  ============
+rtl       RTL of ``design.json`` and ``sim/models``        pass
+sampler   top RTL, partition netlist from ``place.odb``    pass
+lifter    top netlist and partition netlist                not run
+========  ===============================================  ============
+
+In both runs no output was unknown in any of the 996 cycles after reset, 518
+beats were accepted and one request and one nonzero result were seen
+(``make check-four-state``, exit 0). The lifter run was made on the trial
+placement named in section 2.2 and failed, with ``acc_valid`` unknown in 507
+cycles. That is a true finding of the trial netlist, whose request valid is
+read from depth banks that were never written, and it says nothing about
+the design.
+
+Icarus takes the else branch of an ``if`` on an unknown condition, so the
+RTL run can hide an unknown that the netlist run shows. The netlist run is
+pessimistic instead: a cell model built from a Liberty function can give an
+unknown output where the silicon would not. A netlist finding must therefore
+be traced to its register before it is judged.
+
+4. Vt Mix
+=========
+
+The script counts the standard cells of one level's database by the suffix
+of their master name (``_SL``, ``_L``, ``_R``). Macros and hardened blocks
+are left out, as are cells without signal pins (taps, fill and decaps), and
+each of them is listed with its count. A cell of a master with none of the
+three suffixes fails the check.
+
+The count on the partition's placed database is shown below. SLVT is 11.2%
+of the cells, within the limit of 32% (``make check-vt-mix-ocl_sampler``,
+exit 0). The 8 ``fakeram7_256x32`` macros and 2,646 ``TAPCELL_ASAP7_75t_L``
+taps were left out.
+
+==========  ======
+Flavour     Cells
+==========  ======
+SLVT        1,893
+LVT         14,934
+RVT         0
+Total       16,827
+==========  ======
+
+The top is counted on its own cells, with the partitions left out as
+blocks. The block's share is the average of the levels' shares weighted by
+their cell counts, so it is within the limit when every level is.
+``make check-vt-mix-ocl_lifter`` fails for want of the top's routed database.
+On the trial placement it counted 538 SLVT of 4,382 cells (12.3%).
+
+5. Runs on Bad Inputs
+=====================
+
+Each check was run once on an input that must fail it. The bad databases are
+written into ``build/checks/cases/`` by the scripts in ``tests/cases/`` from
+the partition's placed database, for example:
+
+.. code-block:: text
+
+   CHECK_DB=build/ocl_sampler/place.odb CHECK_BAD=build/checks/cases/scan_cut_chain.odb \
+     openroad -no_splash -exit tests/cases/scan_cut_chain.tcl
+
+The bad inputs and the runs are listed below.
+
+=====================  ====================================================================
+Bad input              What was changed
+=====================  ====================================================================
+scan_cut_chain         ``SI`` of the 200th flop of the chain from ``scan_in[2]`` disconnected
+scan_enable_tied       ``SE`` of the 100th flop of the chain from ``scan_in[1]`` tied low
+four_state_no_reset    ``sum_valid`` of ``ocl_sampler_lane`` left out of its reset
+vt_swap_slvt           every third LVT cell with an SLVT twin swapped to it
+=====================  ====================================================================
+
+The commands, the lines they printed and their exit codes follow. The
+scripts exit with 1 on a miss, and ``make`` then exits with 2.
+
+.. code-block:: text
+
+   $ make check-scan-ocl_sampler SCAN_DB_ocl_sampler=build/checks/cases/scan_cut_chain.odb
+   FAIL  scan_in[2] ends at net _00783_ after 199 flops
+   FAIL  scan_out[2] is reached by no chain
+   FAIL  249 of 1793 scan flops of ocl_sampler lie on no chain
+   Scan trace of ocl_sampler: 3 failed
+   check-scan-ocl_sampler: FAIL, chains could not be traced
+   exit 2
+
+   $ make check-scan-ocl_sampler SCAN_DB_ocl_sampler=build/checks/cases/scan_enable_tied.odb
+   Scan trace of ocl_sampler: 4 chains, 1793 of 1793 own scan flops on them
+   chain scan_in[1] to scan_out[1], 448 flops, not inverted: FAIL, 981 of 981 bits wrong, first in cycle 448
+   SCAN SHIFT FAIL: 1 of 4 chains, 1429 shift cycles
+   check-scan-ocl_sampler: FAIL, see build/checks/scan/ocl_sampler/sim.log
+   exit 2
+
+   $ sed -f tests/cases/four_state_no_reset.sed rtl/ocl_sampler_lane.v > build/checks/cases/ocl_sampler_lane.v
+   $ make check-four-state FOUR_STATE_REPLACE=build/checks/cases/ocl_sampler_lane.v
+   res_data: FAIL, unknown in 1 of 996 cycles after reset, first in cycle 5
+   FOUR STATE FAIL: 1 findings in 1000 cycles
+   check-four-state: FAIL in run rtl, see build/checks/four_state/rtl/sim.log
+   exit 2
+
+   $ make check-vt-mix-ocl_sampler VT_DB_ocl_sampler=build/checks/cases/vt_swap_slvt.odb
+   FAIL  SLVT 40.8% of 16827 cells, above 32%
+   check-vt-mix-ocl_sampler: FAIL
+   exit 2
+
+The cut chain is found by the trace alone. The tied scan enable leaves every
+connection of the chain in place, so only the simulation finds it: that flop
+loads its unknown ``D`` input, and every bit behind it is wrong. The missing
+reset shows as one unknown cycle of ``res_data``, when the unknown
+``sum_valid`` opens the result register's clock gate and loads an unknown
+sum.
+
+6. Open Points
+==============
+
+The points below are not covered yet.
+
+- The top has no routed database, so both top targets fail and the four-state
+  lifter run is not made. Both were run only on the trial placement.
+- The partition was checked on its placed database. The checks must be
+  repeated on ``final/final.odb`` after the clock tree, repair and routing.
+- The simulations have no delays. Shift timing and hold on the scan paths
+  belong to the sign-off timing of the ``shift`` mode.
+- The chain trace follows buffers and inverters by master name. A scan path
+  through any other cell ends the chain and fails the check.
+- The four-state run covers one small tile and one request. A second tile,
+  replays and mid-traffic resets are left to the top testbench.
