@@ -72,6 +72,7 @@ function automatic void monitor();
   if (!judged)
     return;
   check_flow();
+  check_case_flow();
   check_requests();
   measure_latency();
 
@@ -212,6 +213,7 @@ function automatic void check_requests();
     grant_history_result[cycle % 32][256 * lane +: 256] = lane_sample[lane].result;
     if (buffer_pending[lane_sample[lane].buffer] > 0)
       buffer_pending[lane_sample[lane].buffer]--;
+    log_request(lane_sample[lane], lane);
 
     // Tile gap and load reservation
     if (last_grant_tile >= 0 && int'(lane_sample[lane].tile) != last_grant_tile

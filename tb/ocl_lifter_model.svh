@@ -55,6 +55,9 @@ function automatic void init_bench();
   count_cancelled           = 0;
   tiles_loaded              = 0;
   last_progress_cycle       = 0;
+  case_waited               = 1'b0;
+  for (int index = 1; index <= 8; index++)
+    case_base[index] = -1;
   for (int index = 0; index < 1024; index++)
     tile_pixels[index] = '0;
   for (int index = 0; index < 32; index++) begin
@@ -120,8 +123,11 @@ function automatic void accept_beat(logic is_config, logic [511:0] data);
   if (is_config) begin
     word = data[255:128];
     case (data[386:384])
-      3'd1, 3'd2, 3'd3:
+      3'd1, 3'd2, 3'd3: begin
         staging.matrix[128 * (data[386:384] - 1) +: 128] = word;
+        if (tile_open)
+          matrix_row_beat[4 * tiles_loaded + int'(data[386:384])] = beat_count;
+      end
       3'd4:
         staging.box = word[39:0];
       3'd5: begin
@@ -137,6 +143,7 @@ function automatic void accept_beat(logic is_config, logic [511:0] data);
         open_config      = staging;
         tile_open        = 1'b1;
         beat_count       = 0;
+        origin_cycle[tiles_loaded] = cycle;
         if (first_origin_cycle < 0)
           first_origin_cycle = cycle;
       end
@@ -156,6 +163,8 @@ function automatic void accept_beat(logic is_config, logic [511:0] data);
   tile_pixels[(2 * row_pair) * 64 + column]     = data[255:0];
   tile_pixels[(2 * row_pair + 1) * 64 + column] = data[511:256];
   reserved[(cycle + 2) % 4] = 8'(1 << column[1:0]) | 8'(1 << (4 + column[1:0]));
+  beat_cycle[512 * tiles_loaded + beat_count] = cycle;
+  beat_in_cycle[cycle] = 1'b1;
   if (beat_count == 0)
     first_beat_cycle = cycle;
   beat_count++;
@@ -265,6 +274,10 @@ function automatic void build_tile(config_t tile_config, bit buffer);
   $display("INFO cycle %0d: tile %0d in buffer %0d, box %0d..%0d %0d..%0d %0d..%0d, %0d samples",
            cycle, tiles_loaded, buffer, i_min, i_max, j_min, j_max, k_min, k_max, kept);
   count_kept += kept;
+  loaded_cycle[tiles_loaded]   = cycle;
+  tile_setting[tiles_loaded]   = tile_config;
+  tile_kept[tiles_loaded]      = kept;
+  tile_remaining[tiles_loaded] = kept;
   buffer_used[buffer]    = 1'b1;
   buffer_pending[buffer] = kept;
   tiles_loaded++;

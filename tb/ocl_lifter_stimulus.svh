@@ -24,6 +24,8 @@ localparam int DO_WAIT   = 6;
 localparam int DO_GAPS   = 7;
 localparam int DO_NOISE  = 8;
 localparam int DO_DRAIN  = 9;
+localparam int DO_CASE   = 10;
+localparam int DO_SYNC   = 11;
 
 typedef struct packed {
   logic [3:0]   action;
@@ -80,6 +82,18 @@ endfunction
 
 function automatic void drain();
   add(DO_DRAIN, 0, 1'b0, '0);
+endfunction
+
+// The case's tiles are numbered from the next tile to complete.
+function automatic void start_case(int number);
+  add(DO_CASE, number, 1'b0, '0);
+endfunction
+
+// Holds the stream until every sample of tile `offset` of the case has been
+// requested, and then until `delay` cycles after its last request, so that
+// the next beat is offered in exactly that cycle.
+function automatic void sync_case(int number, int offset, int delay);
+  add(DO_SYNC, delay, 1'b0, 512'({16'(number), 16'(offset)}));
 endfunction
 
 // ============================================================================
@@ -257,6 +271,7 @@ endtask
 task automatic run_program();
   command_t command;
   int       start;
+  int       tile;
 
   while (commands.size() > 0) begin
     command = commands.pop_front();
@@ -276,6 +291,20 @@ task automatic run_program();
         gap_percent = int'(command.count);
       DO_NOISE:
         noisy_packets = command.count != 0;
+      DO_CASE:
+        case_base[int'(command.count)] = tiles_loaded;
+
+      DO_SYNC: begin
+        tile  = case_base[int'(command.data[31:16])] + int'(command.data[15:0]);
+        start = cycle;
+        while (!(tile_remaining.exists(tile) && tile_remaining[tile] == 0) && cycle - start < 5000)
+          idle_cycles(1);
+        if (!(tile_remaining.exists(tile) && tile_remaining[tile] == 0))
+          fail($sformatf("tile %0d still has samples to issue after 5000 cycles", tile));
+        else if (last_request.exists(tile))
+          while (cycle < last_request[tile] + int'(command.count))
+            idle_cycles(1);
+      end
 
       // Shift scrambles every register, so nothing is judged until a reset
       DO_SCAN: begin

@@ -148,6 +148,24 @@ module ocl_lifter_tb;
   int           count_first_cycle_accepts;
   int           count_cancelled;
 
+  // Directed cases, keyed by tile number or by tile * 65536 + request index
+  int           case_base [1:8];
+  bit           case_waited;
+  int           origin_cycle [int];
+  int           loaded_cycle [int];
+  int           beat_cycle [int];
+  bit           beat_in_cycle [int];
+  int           matrix_row_beat [int];
+  config_t      tile_setting [int];
+  int           tile_kept [int];
+  int           tile_remaining [int];
+  int           first_request [int];
+  int           last_request [int];
+  int           request_cycle [int];
+  logic [1:0]   request_valid [int];
+  int           request_lane [int];
+  logic [19:0]  request_voxel [int];
+
   // Test data files
   logic [515:0] model_beats [0:32767];
   logic [275:0] model_expect [0:32767];
@@ -158,6 +176,7 @@ module ocl_lifter_tb;
   `include "ocl_lifter_model.svh"
   `include "ocl_lifter_check.svh"
   `include "ocl_lifter_stimulus.svh"
+  `include "ocl_lifter_cases.svh"
   `include "ocl_lifter_tests.svh"
 
   // ==========================================================================

@@ -103,6 +103,9 @@ function automatic void plan_conflict();
   send_camera(30.0, 2.0, 6.0, 2.0, 90.0, 32.0, 8.0, 0.5);
   send_box(8, 31, 20, 31, 1, 5);
   send_tile(0, 0, PIXELS_RANDOM);
+
+  case_shared_banks();
+  case_reserved_bank();
 endfunction
 
 // ============================================================================
@@ -146,6 +149,8 @@ function automatic void plan_config();
   gaps(5);
   send_bins(1.0, 1.5, 2);
   send_tile(63, 0, PIXELS_RANDOM);
+
+  case_packet_inside_tile();
 endfunction
 
 // ============================================================================
@@ -157,6 +162,8 @@ function automatic void plan_protocol();
 
   // Beats before any tile
   send_pixels(PIXELS_RANDOM, 40);
+
+  case_origin_after_last_beat();
 
   camera_along_j();
   send_bins(4.5, 1.0, 0);
@@ -216,6 +223,17 @@ function automatic void plan_boxes();
   send_tile(0, 0, PIXELS_RANDOM);
   send_box(255, 255, 255, 255, 15, 15);
   send_tile(0, 0, PIXELS_RANDOM);
+
+  // Empty tile started while the mark of a long walk is sent
+  send_bins(0.0, 8.7, 0);
+  send_last_voxel_view();
+  send_origin(0, 0);
+  send_pixels(PIXELS_RANDOM, 100);
+  send_box(9, 8, 0, 3, 0, 3);
+  send_pixels(PIXELS_RANDOM, 412);
+  send_tile(0, 0, PIXELS_RANDOM);
+
+  case_empty_boxes();
 endfunction
 
 // ============================================================================
@@ -293,6 +311,10 @@ function automatic void plan_gap();
   send_tile(0, 0, PIXELS_RANDOM);
   send_box(20, 22, 40, 40, 5, 5);
   send_tile(0, 0, PIXELS_RANDOM);
+
+  case_voxel_in_two_tiles();
+  case_longest_wait();
+  case_queue_fill();
 endfunction
 
 // ============================================================================
@@ -412,15 +434,22 @@ function automatic void check_reach();
     "conflict": begin
       require(count_straddles > 0, "a merged pair straddling a bin edge");
       require(count_replays > 0, "a replayed sample");
+      check_shared_banks();
+      check_reserved_bank();
     end
-    "config":   require(tiles_loaded == 6, "six tiles");
+    "config": begin
+      require(tiles_loaded == 8, "eight tiles");
+      check_packet_inside_tile();
+    end
     "protocol": begin
       require(count_aborts == 3, "three aborted tiles");
       require(count_dropped_beats == 90, "ninety stray beats");
+      check_origin_after_last_beat();
     end
     "boxes": begin
-      require(count_empty_tiles == 3, "three empty tiles");
+      require(count_empty_tiles == 6, "six empty tiles");
       require(count_lone_slots > 0, "slots with lane 1 empty");
+      check_empty_boxes();
     end
     "edges": begin
       require(count_edge_column > 0, "voxels on the last column of a tile");
@@ -436,7 +465,12 @@ function automatic void check_reach();
       require(count_weight_saturated > 0, "saturated weights");
       require(count_sum_high > 0 && count_sum_low > 0, "sums saturated both ways");
     end
-    "gap":      require(count_gap_bound >= 2, "a voxel requested again within 12 cycles");
+    "gap": begin
+      require(count_gap_bound >= 2, "a voxel requested again within 12 cycles");
+      check_voxel_in_two_tiles();
+      check_longest_wait();
+      check_queue_fill();
+    end
     "random":   require(count_kept >= 500, "500 samples from random views");
     "reset": begin
       require(count_resets == 4, "four resets");
