@@ -24,38 +24,53 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
+# Power from the top bench's workload run, with the partition where it stands
+# as dut.u_sampler0
+[power]
+mode = "func"
+workload = "test=workload"
+
 # Partition port budgets, first set from the stage plan
 [[timing.port]]
-name = "bank_*"
+name = "scan_in*"
 modes = ["func"]
+input_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "bank_*"
 input_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "sample_*"
-modes = ["func"]
 input_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "feature_data*"
-modes = ["func"]
 input_ns = [0.0, 0.480]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
 input_ns = [0.0, 0.560]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "result_data*"
-modes = ["func"]
 output_ns = [0.0, 0.420]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
