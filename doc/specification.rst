@@ -352,11 +352,12 @@ cycle G = A + 1. The stages after the grant are listed below.
 Cycle   Top                                                     Partition
 ======  ======================================================  ===========================================
 G       grant register, ``acc_valid``, ``acc_voxel``;
-        depth bank commands set up
-G+1     depth read; two bin-pair selects at each bank
-G+2     depth crossbar, depth interpolation;
-        bank commands and corner bits launched
-G+3     bilinear product and 8-bit weight                       bank command register; feature bank access
+        depth bank commands set up; bilinear weights
+G+1     depth read; two bin-pair selects at each bank;
+        bilinear times ``fz``
+G+2     depth crossbar; depth-weighted products in
+        carry-save form; bank commands and corner bits launched
+G+3     final add, rounding, shift and saturation to 8 bits     bank command register; feature bank access
 G+4     weight broadcast                                        feature read and crossbar
 G+5                                                             products
 G+6                                                             two pair sums
@@ -552,8 +553,8 @@ Projection             ``ocl_projection``          origin offset, keep rule, div
 Sample queue           ``ocl_sample_queue``        16-entry queue, registered stall
 Conflict arbiter       ``ocl_arbiter``             issue, merge, replay, reservation, tile gap,
                                                    grant register and bank commands
-Weight unit            ``ocl_weight_unit``         depth banks, bin-pair selects, depth crossbar,
-                                                   interpolation, bilinear product, weights
+Weight unit            ``ocl_weight_unit``         depth banks, bin-pair selects, bilinear weights,
+                                                   depth crossbar, weighted products, weights
 Broadcast              ``ocl_broadcast``           command and weight registers toward each side
 =====================  ==========================  ====================================================
 
