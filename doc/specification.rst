@@ -548,8 +548,11 @@ Unit                   Module                      Function
 Load unit              ``ocl_load_unit``           input register, packet decode, staging set, beat
                                                    count and column, load write reservation
 Tile manager           ``ocl_tile_manager``        buffer states and slots, ``load_ready``, tile start
-Walker                 ``ocl_walker``              box walk, running sums of the matrix columns
-Projection             ``ocl_projection``          origin offset, keep rule, dividers, bin, record
+Walker                 ``ocl_walker``              box walk, per-tile fold of the tile origin and bin
+                                                   mapping into the matrix columns, running sums of
+                                                   the tile-relative numerators, depth and bin
+                                                   numerator
+Projection             ``ocl_projection``          keep rule, dividers, bin, record
 Sample queue           ``ocl_sample_queue``        16-entry queue, registered stall
 Conflict arbiter       ``ocl_arbiter``             issue, merge, replay, reservation, tile gap,
                                                    grant register and bank commands

@@ -130,10 +130,9 @@ module ocl_lifter #(
   wire         walk_mark;
   wire         walk_buffer;
   wire [19:0]  walk_voxel;
-  wire [128:0] walk_sum0;
-  wire [128:0] walk_sum1;
-  wire [47:0]  walk_origin;
-  wire [83:0]  walk_mapping;
+  wire [151:0] walk_lane0;
+  wire [151:0] walk_lane1;
+  wire [3:0]   walk_shift;
 
   ocl_walker u_walker (
     .clk          (clk),
@@ -151,10 +150,9 @@ module ocl_lifter #(
     .walk_mark    (walk_mark),
     .walk_buffer  (walk_buffer),
     .walk_voxel   (walk_voxel),
-    .walk_sum0    (walk_sum0),
-    .walk_sum1    (walk_sum1),
-    .walk_origin  (walk_origin),
-    .walk_mapping (walk_mapping)
+    .walk_lane0   (walk_lane0),
+    .walk_lane1   (walk_lane1),
+    .walk_shift   (walk_shift)
   );
 
   wire [1:0]           slot_valid;
@@ -171,10 +169,9 @@ module ocl_lifter #(
     .walk_mark    (walk_mark),
     .walk_buffer  (walk_buffer),
     .walk_voxel   (walk_voxel),
-    .walk_sum0    (walk_sum0),
-    .walk_sum1    (walk_sum1),
-    .walk_origin  (walk_origin),
-    .walk_mapping (walk_mapping),
+    .walk_lane0   (walk_lane0),
+    .walk_lane1   (walk_lane1),
+    .walk_shift   (walk_shift),
     .slot_valid   (slot_valid),
     .slot_mark    (slot_mark),
     .slot_record0 (slot_record0),

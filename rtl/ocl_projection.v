@@ -10,10 +10,9 @@ module ocl_projection (
   walk_mark,
   walk_buffer,
   walk_voxel,
-  walk_sum0,
-  walk_sum1,
-  walk_origin,
-  walk_mapping,
+  walk_lane0,
+  walk_lane1,
+  walk_shift,
   slot_valid,
   slot_mark,
   slot_record0,
@@ -30,130 +29,67 @@ module ocl_projection (
   input  wire                 walk_mark;
   input  wire                 walk_buffer;
   input  wire [19:0]          walk_voxel;
-  input  wire [128:0]         walk_sum0;
-  input  wire [128:0]         walk_sum1;
-  input  wire [47:0]          walk_origin;
-  input  wire [83:0]          walk_mapping;
-  output reg  [1:0]           slot_valid;
-  output reg                  slot_mark;
-  output reg  [REC_WIDTH-1:0] slot_record0;
-  output reg  [REC_WIDTH-1:0] slot_record1;
+  input  wire [151:0]         walk_lane0;
+  input  wire [151:0]         walk_lane1;
+  input  wire [3:0]           walk_shift;
+  output wire [1:0]           slot_valid;
+  output wire                 slot_mark;
+  output wire [REC_WIDTH-1:0] slot_record0;
+  output wire [REC_WIDTH-1:0] slot_record1;
 
   // ==========================================================================
-  // Arithmetic functions
+  // Stages
   // ==========================================================================
+  //
+  // Stage 1 resolves the walker's sums, applies the range checks and takes
+  // the first step of both divisions. Stages 2 to 11 take one step each of
+  // u = floor(64 * q_x / p2) and, up to stage 10, of v = floor(64 * q_y / p2).
+  // The output stage takes the last step of u and forms the record.
+  //
+  // The divisions are non-restoring. A remainder r lies in [-d, d) and is
+  // held as its low 24 bits, its sign being the inverse of the quotient bit
+  // just found. The next remainder is 2r + b - d after a one and 2r + b + d
+  // after a zero, modulo 2^25, and its quotient bit is one when it is not
+  // negative. These bits equal those of restoring division.
 
-  // Carry-save adders from three packed rows to {carry, sum}, 38 bits for
-  // the origin products and 40 for the bin. Sums are modulo the row width.
-  function [75:0] compress38;
-    input [113:0] rows;
-    reg   [37:0]  first;
-    reg   [37:0]  second;
-    reg   [37:0]  third;
-    begin
-      first      = rows[37:0];
-      second     = rows[75:38];
-      third      = rows[113:76];
-      compress38 = {((first & second) | (first & third) | (second & third)) << 1,
-                    first ^ second ^ third};
-    end
+  localparam LAST = 11;
+
+  // Quotient and numerator bits held after step s: numerator bits not yet
+  // used sit above the quotient bits found so far.
+  function integer x_width;
+    input integer step;
+    x_width = (step < 6) ? 6 : step;
   endfunction
 
-  function [79:0] compress40;
-    input [119:0] rows;
-    reg   [39:0]  first;
-    reg   [39:0]  second;
-    reg   [39:0]  third;
-    begin
-      first      = rows[39:0];
-      second     = rows[79:40];
-      third      = rows[119:80];
-      compress40 = {((first & second) | (first & third) | (second & third)) << 1,
-                    first ^ second ^ third};
-    end
+  function integer y_width;
+    input integer step;
+    y_width = (step < 4) ? 4 : (step > 10) ? 10 : step;
   endfunction
 
-  // Twelve rows to two, each level a packed list of rows
-  function [75:0] reduce_twelve;
-    input [455:0] rows;
-    reg   [303:0] level1;
-    reg   [227:0] level2;
-    reg   [151:0] level3;
-    reg   [113:0] level4;
-    integer       group;
-    begin
-      for (group = 0; group < 4; group = group + 1)
-        level1[76*group+:76] = compress38(rows[114*group+:114]);
-      for (group = 0; group < 2; group = group + 1)
-        level2[76*group+:76] = compress38(level1[114*group+:114]);
-      level2[227:152] = level1[303:228];
-      for (group = 0; group < 2; group = group + 1)
-        level3[76*group+:76] = compress38(level2[114*group+:114]);
-      level4[75:0]   = compress38(level3[113:0]);
-      level4[113:76] = level3[151:114];
-      reduce_twelve  = compress38(level4);
-    end
-  endfunction
-
-  // Sixteen rows to two
-  function [79:0] reduce_sixteen;
-    input [639:0] rows;
-    reg   [439:0] level1;
-    reg   [319:0] level2;
-    reg   [239:0] level3;
-    reg   [159:0] level4;
-    reg   [119:0] level5;
-    integer       group;
-    begin
-      for (group = 0; group < 5; group = group + 1)
-        level1[80*group+:80] = compress40(rows[120*group+:120]);
-      level1[439:400] = rows[639:600];
-      for (group = 0; group < 3; group = group + 1)
-        level2[80*group+:80] = compress40(level1[120*group+:120]);
-      level2[319:240] = level1[439:360];
-      for (group = 0; group < 2; group = group + 1)
-        level3[80*group+:80] = compress40(level2[120*group+:120]);
-      level3[239:160] = level2[319:240];
-      for (group = 0; group < 2; group = group + 1)
-        level4[80*group+:80] = compress40(level3[120*group+:120]);
-      level5[79:0]    = compress40(level4[119:0]);
-      level5[119:80]  = level4[159:120];
-      reduce_sixteen  = compress40(level5);
-    end
-  endfunction
-
-  // One restoring division step: {quotient bit, remainder}. A remainder with
-  // its top bit set always fits, so the trial needs only 25 bits.
-  function [24:0] divide_step;
+  // Quotient bit of a last step, which needs no remainder. After a one the
+  // remainder is not negative and the bit is one when 2r + b >= d. After a
+  // zero it is negative and the bit is one when 2r + b + d >= 0, which is the
+  // carry out of {r, b} + d. Both carries are formed without the old bit,
+  // which then only selects between them.
+  function step_sign;
     input [23:0] remainder;
     input        next;
     input [23:0] divisor;
-    reg   [24:0] trial;
+    input        one;
     begin
-      trial = {remainder, next} - {1'b0, divisor};
-      if (remainder[23] | ~trial[24])
-        divide_step = {1'b1, trial[23:0]};
-      else
-        divide_step = {1'b0, remainder[22:0], next};
+      step_sign = one ? ({remainder, next} >= {1'b0, divisor}) :
+                        ({1'b0, remainder, next} + {2'b0, divisor} > 26'h1ffffff);
     end
-  endfunction
-
-  // The last step needs only its quotient bit
-  function divide_bit;
-    input [23:0] remainder;
-    input        next;
-    input [23:0] divisor;
-    divide_bit = remainder[23] | ({remainder[22:0], next} >= divisor);
   endfunction
 
   // ==========================================================================
   // Clock gates and slot control
   // ==========================================================================
   //
-  // Stage s holds a slot s cycles after the walker's output. Each lane's data
-  // registers of a stage are clocked only when that lane is still alive.
-
-  localparam LAST = 15;
+  // The library flop has an inverting output only, so a register that feeds
+  // another register or a port straight would need an inverter on every bit.
+  // Copies passed from stage to stage are therefore held inverted in every
+  // second stage (FLIP), and the output slot is held inverted.
 
   wire run = ~stall;
   wire control_clk;
@@ -187,9 +123,11 @@ module ocl_projection (
   genvar stage;
   generate
     for (stage = 1; stage <= LAST; stage = stage + 1) begin : slots
+      localparam FLIP = (stage % 2 == 0) ? 1'b1 : 1'b0;
+
       wire slot_clk;
-      reg  [19:0] voxel;
-      reg         buffer;
+      reg  [19:0] voxel_held;
+      reg         buffer_held;
 
       ocl_clock_gate u_gate (
         .clk       (clk),
@@ -200,12 +138,12 @@ module ocl_projection (
       );
 
       always @(posedge slot_clk) begin
-        voxel  <= voxel_chain[20*stage-1-:20];
-        buffer <= buffer_chain[stage-1];
+        voxel_held  <= voxel_chain[20*stage-1-:20] ^ {20{FLIP}};
+        buffer_held <= buffer_chain[stage-1] ^ FLIP;
       end
 
-      assign voxel_chain[20*stage+19-:20] = voxel;
-      assign buffer_chain[stage]          = buffer;
+      assign voxel_chain[20*stage+19-:20] = voxel_held ^ {20{FLIP}};
+      assign buffer_chain[stage]          = buffer_held ^ FLIP;
     end
   endgenerate
 
@@ -217,11 +155,11 @@ module ocl_projection (
   wire [2*REC_WIDTH-1:0] records;
 
   genvar lane;
-  genvar step;
+  genvar copy;
   generate
     for (lane = 0; lane < 2; lane = lane + 1) begin : lanes
 
-      wire [128:0]    sum = lane ? walk_sum1 : walk_sum0;
+      wire [151:0]    sums       = lane ? walk_lane1 : walk_lane0;
       reg  [LAST:1]   alive;
       wire [LAST-1:0] alive_from = {alive[LAST-1:1], walk_valid[lane]};
       wire [LAST:1]   data_clk;
@@ -238,266 +176,254 @@ module ocl_projection (
         );
       end
 
-      // --------------------------------------------------------------------
-      // Stage 1, origin products
-      // --------------------------------------------------------------------
-
-      wire [20:0] high0 = sum[41:21] + {20'd0, sum[42]};
-      wire [20:0] high1 = sum[84:64] + {20'd0, sum[85]};
-      wire [20:0] high2 = sum[127:107] + {20'd0, sum[128]};
-      wire [37:0] point0 = {high0[16:0], sum[20:0]};
-      wire [37:0] point1 = {high1[16:0], sum[63:43]};
-      wire [23:0] depth = {high2[2:0], sum[106:86]};
-
-      // Outside these ranges the numerators cannot reach the tile
-      wire depth_ok  = (high2[20:3] == 18'd0) & (depth != 24'd0);
-      wire x_near    = (high0[20:16] == 5'd0);
-      wire y_near    = (high1[20:16] == 5'd0);
-
-      wire [11:0] origin_x = walk_buffer ? walk_origin[35:24] : walk_origin[11:0];
-      wire [11:0] origin_y = walk_buffer ? walk_origin[47:36] : walk_origin[23:12];
-
-      wire [455:0] x_rows;
-      wire [455:0] y_rows;
-
-      for (step = 0; step < 12; step = step + 1) begin : products
-        assign x_rows[38*step+37:38*step] = {38{origin_x[step]}} & ({14'd0, depth} << step);
-        assign y_rows[38*step+37:38*step] = {38{origin_y[step]}} & ({14'd0, depth} << step);
-      end
-
-      wire [75:0] x_product = reduce_twelve(x_rows);
-      wire [75:0] y_product = reduce_twelve(y_rows);
-
-      // Numerator = point + ~sum + ~carry + 2 modulo 2^38. One of the two
-      // is added in the free lowest carry bit and the other in stage 2.
-      wire [75:0] x_numerator_rows = compress38({~x_product, point0});
-      wire [75:0] y_numerator_rows = compress38({~y_product, point1});
-
-      reg  [37:0] x_sum;
-      reg  [37:0] x_carry;
-      reg  [37:0] y_sum;
-      reg  [37:0] y_carry;
-      reg  [23:0] divisor1;
-
-      always @(posedge data_clk[1]) begin
-        x_sum    <= x_numerator_rows[37:0];
-        x_carry  <= x_numerator_rows[75:38] | 38'd1;
-        y_sum    <= y_numerator_rows[37:0];
-        y_carry  <= y_numerator_rows[75:38] | 38'd1;
-        divisor1 <= depth;
-      end
-
-      // --------------------------------------------------------------------
-      // Stage 2, numerators with a duplicated high half
-      // --------------------------------------------------------------------
-
-      wire [19:0] x_low       = {1'b0, x_sum[18:0]} + {1'b0, x_carry[18:0]} + 20'd1;
-      wire [18:0] x_high      = x_sum[37:19] + x_carry[37:19];
-      wire [18:0] x_high_next = x_sum[37:19] + x_carry[37:19] + 19'd1;
-      wire [37:0] x_numerator = {x_low[19] ? x_high_next : x_high, x_low[18:0]};
-      wire [19:0] y_low       = {1'b0, y_sum[18:0]} + {1'b0, y_carry[18:0]} + 20'd1;
-      wire [18:0] y_high      = y_sum[37:19] + y_carry[37:19];
-      wire [18:0] y_high_next = y_sum[37:19] + y_carry[37:19] + 19'd1;
-      wire [37:0] y_numerator = {y_low[19] ? y_high_next : y_high, y_low[18:0]};
-
-      wire x_fits = (x_numerator[37:30] == 8'd0);
-      wire y_fits = (y_numerator[37:28] == 10'd0);
-
-      reg  [29:0] x_value;
-      reg  [27:0] y_value;
-      reg  [23:0] divisor2;
-
-      always @(posedge data_clk[2]) begin
-        x_value  <= x_numerator[29:0];
-        y_value  <= y_numerator[27:0];
-        divisor2 <= divisor1;
-      end
-
-      // --------------------------------------------------------------------
-      // Stage 3, quotient range for 12 and 10 bits
-      // --------------------------------------------------------------------
-
-      wire x_room = (x_value[29:6] < divisor2);
-      wire y_room = (y_value[27:4] < divisor2);
-
-      // Chains hold stage 3 in their lowest field
-      wire [24*12-1:0] x_remainder_chain;
-      wire [12*13-1:0] x_bits_chain;
-      wire [24*10-1:0] y_remainder_chain;
-      wire [10*13-1:0] y_bits_chain;
-      wire [24*12-1:0] divisor_chain;
-
-      reg  [23:0] x_remainder3;
-      reg  [11:0] x_bits3;
-      reg  [23:0] y_remainder3;
-      reg  [9:0]  y_bits3;
-      reg  [23:0] divisor3;
-
-      always @(posedge data_clk[3]) begin
-        x_remainder3 <= x_value[29:6];
-        x_bits3      <= {x_value[5:0], 6'd0};
-        y_remainder3 <= y_value[27:4];
-        y_bits3      <= {y_value[3:0], 6'd0};
-        divisor3     <= divisor2;
-      end
-
-      assign x_remainder_chain[23:0] = x_remainder3;
-      assign x_bits_chain[11:0]      = x_bits3;
-      assign y_remainder_chain[23:0] = y_remainder3;
-      assign y_bits_chain[9:0]       = y_bits3;
-      assign divisor_chain[23:0]     = divisor3;
-
-      // --------------------------------------------------------------------
-      // Stages 4 to 15, one bit of u and of v each
-      // --------------------------------------------------------------------
+      // ----------------------------------------------------------------------
+      // Stage 1, resolved sums, ranges and first division steps
+      // ----------------------------------------------------------------------
       //
-      // The bit register shifts the numerator's low bits out and the quotient
-      // bits in. The last step of each divider keeps no remainder.
+      // Each sum is {high, low} + carry * 2^21. Only the lowest bits of each
+      // high half are added up in full; the rest is checked for zero after the
+      // carry, which is all the range checks need. The bin numerator's low
+      // half matters only through its carry, so the walker does not send it.
 
-      for (step = 4; step <= LAST; step = step + 1) begin : steps
-        wire [23:0] divisor_from = divisor_chain[24*(step-3)-1-:24];
-        wire [23:0] x_from       = x_remainder_chain[24*(step-3)-1-:24];
-        wire [11:0] x_bits_from  = x_bits_chain[12*(step-3)-1-:12];
-        reg  [11:0] x_bits;
+      wire [20:0] x_low   = sums[20:0];
+      wire [21:0] x_high  = sums[42:21];
+      wire        x_carry = sums[43];
+      wire [20:0] y_low   = sums[64:44];
+      wire [21:0] y_high  = sums[86:65];
+      wire        y_carry = sums[87];
+      wire [20:0] p_low   = sums[108:88];
+      wire [20:0] p_high  = sums[129:109];
+      wire        p_carry = sums[130];
+      wire [19:0] n_high  = sums[150:131];
+      wire        n_carry = sums[151];
 
-        assign x_bits_chain[12*(step-3)+11-:12] = x_bits;
+      wire [9:0]  x_part   = {1'b0, x_high[8:0]} + {9'd0, x_carry};
+      wire [7:0]  y_part   = {1'b0, y_high[6:0]} + {7'd0, y_carry};
+      wire [3:0]  p_part   = {1'b0, p_high[2:0]} + {3'd0, p_carry};
+      wire        n_carry3 = n_carry & (&n_high[2:0]);
+      wire [9:0]  n_part   = {1'b0, n_high[11:3]} + {9'd0, n_carry3};
 
-        if (step < LAST) begin : x_keep
-          wire [24:0] x_result = divide_step(x_from, x_bits_from[11], divisor_from);
-          reg  [23:0] x_remainder;
-          reg  [23:0] divisor;
+      // The rest of a high half plus the carry out of its low part is zero
+      // when the rest is zero without a carry, or all ones with one.
+      wire x_near = x_part[9] ? (&x_high[21:9]) : ~(|x_high[21:9]);
+      wire y_near = y_part[7] ? (&y_high[21:7]) : ~(|y_high[21:7]);
+      wire p_near = p_part[3] ? (&p_high[20:3]) : ~(|p_high[20:3]);
+      wire n_near = n_part[9] ? (&n_high[19:12]) : ~(|n_high[19:12]);
 
-          always @(posedge data_clk[step]) begin
-            x_bits      <= {x_bits_from[10:0], x_result[24]};
-            x_remainder <= x_result[23:0];
-            divisor     <= divisor_from;
+      // q_x in [0, 2^30), q_y in [0, 2^28), 0 < p2 < 2^24, 0 <= z < 496
+      wire [29:0] x_value = {x_part[8:0], x_low};
+      wire [27:0] y_value = {y_part[6:0], y_low};
+      wire [23:0] depth   = {p_part[2:0], p_low};
+      wire [8:0]  z_value = n_part[8:0];
+
+      wire depth_ok = p_near & (depth != 24'd0);
+      wire z_ok     = n_near & (z_value[8:4] != 5'd31);
+
+      // The quotients fit 12 and 10 bits when q_x < 64 * p2 and q_y < 16 * p2
+      wire x_room = (x_value[29:6] < depth);
+      wire y_room = (y_value[27:4] < depth);
+
+      // First steps from a remainder of q_x >> 6 or q_y >> 4, not negative
+      wire [24:0] x_first = {x_value[29:6], x_value[5]} - {1'b0, depth};
+      wire [24:0] y_first = {y_value[27:4], y_value[3]} - {1'b0, depth};
+
+      // ----------------------------------------------------------------------
+      // Stages 1 to 11
+      // ----------------------------------------------------------------------
+      //
+      // Stage s holds the remainders and bits after step s of each division.
+
+      for (stage = 1; stage <= LAST; stage = stage + 1) begin : stages
+        localparam X_WIDTH = x_width(stage);
+        localparam Y_WIDTH = y_width(stage);
+        localparam FLIP    = (stage % 2 == 0) ? 1'b1 : 1'b0;
+
+        reg  [23:0]        x_remainder;
+        reg  [23:0]        divisor_held;
+        reg  [X_WIDTH-1:0] x_bits_held;
+        reg  [Y_WIDTH-1:0] y_bits_held;
+        reg  [8:0]         z_held;
+
+        wire [23:0]        divisor = divisor_held ^ {24{FLIP}};
+        wire [X_WIDTH-1:0] x_bits  = x_bits_held ^ {X_WIDTH{FLIP}};
+        wire [Y_WIDTH-1:0] y_bits  = y_bits_held ^ {Y_WIDTH{FLIP}};
+        wire [8:0]         z       = z_held ^ {9{FLIP}};
+
+        // The newest quotient bit sets the sign of the whole next operand, so
+        // three copies of it drive the upper three quarters. The copies and
+        // the bit registers are kept, since synthesis would otherwise merge
+        // them. The last steps use the bit only to select a carry.
+        if (stage == 1) begin : first
+          reg [23:0] y_remainder;
+          wire [2:0] x_copy;
+          wire [2:0] y_copy;
+
+          for (copy = 0; copy < 3; copy = copy + 1) begin : copies
+            reg x_bit;
+            reg y_bit;
+
+            (* keep *)
+            always @(posedge data_clk[1]) begin
+              x_bit <= ~x_first[24];
+              y_bit <= ~y_first[24];
+            end
+
+            assign x_copy[copy] = x_bit;
+            assign y_copy[copy] = y_bit;
           end
 
-          assign x_remainder_chain[24*(step-3)+23-:24] = x_remainder;
-          assign divisor_chain[24*(step-3)+23-:24]     = divisor;
-        end else begin : x_last
-          always @(posedge data_clk[step]) begin
-            x_bits <= {x_bits_from[10:0], divide_bit(x_from, x_bits_from[11], divisor_from)};
+          (* keep *)
+          always @(posedge data_clk[1]) begin
+            x_remainder  <= x_first[23:0];
+            y_remainder  <= y_first[23:0];
+            divisor_held <= depth ^ {24{FLIP}};
+            x_bits_held  <= {x_value[4:0], ~x_first[24]} ^ {X_WIDTH{FLIP}};
+            y_bits_held  <= {y_value[2:0], ~y_first[24]} ^ {Y_WIDTH{FLIP}};
+            z_held       <= z_value ^ {9{FLIP}};
           end
-        end
+        end else begin : step
+          localparam X_FROM = x_width(stage - 1);
+          localparam Y_FROM = y_width(stage - 1);
 
-        if (step <= 13) begin : y_divide
-          wire [23:0] y_from      = y_remainder_chain[24*(step-3)-1-:24];
-          wire [9:0]  y_bits_from = y_bits_chain[10*(step-3)-1-:10];
-          reg  [9:0]  y_bits;
+          wire [23:0]       divisor_from = stages[stage-1].divisor;
+          wire [X_FROM-1:0] x_bits_from  = stages[stage-1].x_bits;
+          wire [Y_FROM-1:0] y_bits_from  = stages[stage-1].y_bits;
 
-          assign y_bits_chain[10*(step-3)+9-:10] = y_bits;
+          // The next numerator bit is the top held bit while any is left
+          wire        x_next = (stage <= 6) ? x_bits_from[X_FROM-1] : 1'b0;
+          wire        x_one  = x_bits_from[0];
+          wire [2:0]  x_copy_from;
 
-          if (step < 13) begin : y_keep
-            wire [24:0] y_result = divide_step(y_from, y_bits_from[9], divisor_from);
+          if (stage == 2) begin : x_after_first
+            assign x_copy_from = stages[1].first.x_copy;
+          end else begin : x_after_step
+            assign x_copy_from = stages[stage-1].step.x_copy_next.x_copy;
+          end
+
+          wire [24:0] x_operand = {{7{x_copy_from[2]}}, {6{x_copy_from[1]}}, {6{x_copy_from[0]}},
+                                   {6{x_one}}} ^ {1'b0, divisor_from};
+          wire [24:0] x_result  = {stages[stage-1].x_remainder, x_next} + x_operand + {24'd0, x_one};
+
+          always @(posedge data_clk[stage]) begin
+            x_remainder  <= x_result[23:0];
+            divisor_held <= divisor_from ^ {24{FLIP}};
+            z_held       <= stages[stage-1].z ^ {9{FLIP}};
+          end
+
+          if (stage < LAST) begin : x_copy_next
+            wire [2:0] x_copy;
+
+            for (copy = 0; copy < 3; copy = copy + 1) begin : copies
+              reg x_bit;
+
+              (* keep *)
+              always @(posedge data_clk[stage])
+                x_bit <= ~x_result[24];
+
+              assign x_copy[copy] = x_bit;
+            end
+          end
+
+          if (stage <= 6) begin : x_early
+            (* keep *)
+            always @(posedge data_clk[stage])
+              x_bits_held <= {x_bits_from[X_FROM-2:0], ~x_result[24]} ^ {X_WIDTH{FLIP}};
+          end else begin : x_late
+            (* keep *)
+            always @(posedge data_clk[stage])
+              x_bits_held <= {x_bits_from, ~x_result[24]} ^ {X_WIDTH{FLIP}};
+          end
+
+          // v takes steps up to 10, the last without a remainder
+          if (stage < 10) begin : y_step
             reg  [23:0] y_remainder;
+            wire [23:0] y_from;
+            wire [2:0]  y_copy_from;
 
-            always @(posedge data_clk[step]) begin
-              y_bits      <= {y_bits_from[8:0], y_result[24]};
+            if (stage == 2) begin : after_first
+              assign y_from      = stages[1].first.y_remainder;
+              assign y_copy_from = stages[1].first.y_copy;
+            end else begin : after_step
+              assign y_from      = stages[stage-1].step.y_step.y_remainder;
+              assign y_copy_from = stages[stage-1].step.y_step.y_copy_next.y_copy;
+            end
+
+            wire        y_next    = (stage <= 4) ? y_bits_from[Y_FROM-1] : 1'b0;
+            wire        y_one     = y_bits_from[0];
+            wire [24:0] y_operand = {{7{y_copy_from[2]}}, {6{y_copy_from[1]}}, {6{y_copy_from[0]}},
+                                     {6{y_one}}} ^ {1'b0, divisor_from};
+            wire [24:0] y_result  = {y_from, y_next} + y_operand + {24'd0, y_one};
+
+            always @(posedge data_clk[stage])
               y_remainder <= y_result[23:0];
+
+            if (stage < 9) begin : y_copy_next
+              wire [2:0] y_copy;
+
+              for (copy = 0; copy < 3; copy = copy + 1) begin : copies
+                reg y_bit;
+
+                (* keep *)
+                always @(posedge data_clk[stage])
+                  y_bit <= ~y_result[24];
+
+                assign y_copy[copy] = y_bit;
+              end
             end
 
-            assign y_remainder_chain[24*(step-3)+23-:24] = y_remainder;
-          end else begin : y_last
-            always @(posedge data_clk[step]) begin
-              y_bits <= {y_bits_from[8:0], divide_bit(y_from, y_bits_from[9], divisor_from)};
+            if (stage <= 4) begin : y_early
+              (* keep *)
+              always @(posedge data_clk[stage])
+                y_bits_held <= {y_bits_from[Y_FROM-2:0], ~y_result[24]} ^ {Y_WIDTH{FLIP}};
+            end else begin : y_late
+              (* keep *)
+              always @(posedge data_clk[stage])
+                y_bits_held <= {y_bits_from, ~y_result[24]} ^ {Y_WIDTH{FLIP}};
             end
-          end
-        end else begin : y_hold
-          reg [9:0] y_bits;
+          end else if (stage == 10) begin : y_last
+            wire        y_one  = y_bits_from[0];
+            wire [23:0] y_from = stages[stage-1].step.y_step.y_remainder;
 
-          always @(posedge data_clk[step]) begin
-            y_bits <= y_bits_chain[10*(step-3)-1-:10];
+            (* keep *)
+            always @(posedge data_clk[stage])
+              y_bits_held <= {y_bits_from, step_sign(y_from, 1'b0, divisor_from, y_one)} ^ {Y_WIDTH{FLIP}};
+          end else begin : y_hold
+            always @(posedge data_clk[stage])
+              y_bits_held <= y_bits_from ^ {Y_WIDTH{FLIP}};
           end
-
-          assign y_bits_chain[10*(step-3)+9-:10] = y_bits;
         end
       end
 
-      // --------------------------------------------------------------------
-      // Stages 12 to 15, depth bin
-      // --------------------------------------------------------------------
+      // ----------------------------------------------------------------------
+      // Output stage, last step of u
+      // ----------------------------------------------------------------------
 
-      wire [23:0] depth_offset = buffer_chain[11] ? walk_mapping[65:42] : walk_mapping[23:0];
-      wire [15:0] depth_scale  = buffer_chain[12] ? walk_mapping[81:66] : walk_mapping[39:24];
-      wire [1:0]  weight_shift = buffer_chain[LAST] ? walk_mapping[83:82] : walk_mapping[41:40];
+      wire [10:0] x_last_bits = stages[LAST].x_bits;
+      wire        x_last_one  = step_sign(stages[LAST].x_remainder, 1'b0, stages[LAST].divisor,
+                                          x_last_bits[0]);
 
-      wire [24:0] difference = {1'b0, divisor_chain[24*8+23-:24]} - {1'b0, depth_offset};
+      wire [11:0] u = {x_last_bits, x_last_one};
+      wire [9:0]  v = stages[LAST].y_bits;
+      wire [8:0]  z = stages[LAST].z;
 
-      reg  [23:0] depth_difference;
-      reg         depth_below12;
-
-      always @(posedge data_clk[12]) begin
-        depth_difference <= difference[23:0];
-        depth_below12    <= difference[24];
-      end
-
-      wire [639:0] z_rows;
-
-      for (step = 0; step < 16; step = step + 1) begin : scale_rows
-        assign z_rows[40*step+39:40*step] = {40{depth_scale[step]}} & ({16'd0, depth_difference} << step);
-      end
-
-      wire [79:0] z_product = reduce_sixteen(z_rows);
-
-      reg  [39:0] z_sum;
-      reg  [39:0] z_carry;
-      reg         depth_below13;
-
-      // A negative difference is kept only at a zero scale, where z is 0
-      always @(posedge data_clk[13]) begin
-        z_sum         <= z_product[39:0];
-        z_carry       <= z_product[79:40];
-        depth_below13 <= depth_below12 & (depth_scale != 16'd0);
-      end
-
-      // Carry out of the low half, as sum > 2^24 - 1 - carry
-      wire z_low_next = (z_sum[23:0] > ~z_carry[23:0]);
-
-      reg  [15:0] z_high_sum;
-      reg  [15:0] z_high_carry;
-      reg         z_low_carry;
-      reg         depth_below14;
-
-      always @(posedge data_clk[14]) begin
-        z_high_sum    <= z_sum[39:24];
-        z_high_carry  <= z_carry[39:24];
-        z_low_carry   <= z_low_next;
-        depth_below14 <= depth_below13;
-      end
-
-      wire [15:0] z_value = z_high_sum + z_high_carry + {15'd0, z_low_carry};
-
-      reg  [8:0]  z;
-      reg         z_fits;
-
-      always @(posedge data_clk[15]) begin
-        z      <= z_value[8:0];
-        z_fits <= ~depth_below14 & (z_value[15:9] == 7'd0) & (z_value[8:4] != 5'd31);
-      end
-
-      // --------------------------------------------------------------------
+      // ----------------------------------------------------------------------
       // Lane state and record
-      // --------------------------------------------------------------------
+      // ----------------------------------------------------------------------
 
       always @(posedge control_clk) begin
         if (reset) begin
           alive <= {LAST{1'b0}};
         end else begin
-          alive[1]      <= walk_valid[lane] & depth_ok & x_near & y_near;
-          alive[2]      <= alive[1] & x_fits & y_fits;
-          alive[3]      <= alive[2] & x_room & y_room;
-          alive[LAST:4] <= alive[LAST-1:3];
+          alive[1]      <= walk_valid[lane] & depth_ok & x_near & y_near & z_ok & x_room & y_room;
+          alive[LAST:2] <= alive[LAST-1:1];
         end
       end
 
-      wire [11:0] u = x_bits_chain[12*12+11-:12];
-      wire [9:0]  v = y_bits_chain[10*12+9-:10];
-
-      assign keep[lane] = alive[LAST] & (u[11:6] != 6'd63) & (v[9:6] != 4'd15) & z_fits;
+      assign keep[lane] = alive[LAST] & (u[11:6] != 6'd63) & (v[9:6] != 4'd15);
 
       wire [19:0] voxel_last = voxel_chain[20*LAST+19-:20];
       wire        buffer     = buffer_chain[LAST];
+      wire [1:0]  shift      = buffer ? walk_shift[3:2] : walk_shift[1:0];
       wire [5:0]  x_base     = u[11:6];
       wire [3:0]  x_next     = x_base[5:2] + {3'd0, &x_base[1:0]};
       wire [3:0]  y_base     = v[9:6];
@@ -507,18 +433,18 @@ module ocl_projection (
 
       always @* begin
         record = {REC_WIDTH{1'b0}};
-        record[REC_VOXEL_LSB+19:REC_VOXEL_LSB] = {voxel_last[19:8], voxel_last[7:0] + (lane ? 8'd1 : 8'd0)};
-        record[REC_BUFFER]                     = buffer;
-        record[REC_BANK_LSB+2:REC_BANK_LSB]    = {y_base[0], x_base[1:0]};
-        record[REC_ADDR_LSB+7:REC_ADDR_LSB]    = {buffer, y_base[3:1], x_base[5:2]};
-        record[REC_ADDR_LSB+15:REC_ADDR_LSB+8] = {buffer, y_base[3:1], x_next};
+        record[REC_VOXEL_LSB+19:REC_VOXEL_LSB]  = {voxel_last[19:8], voxel_last[7:0] + (lane ? 8'd1 : 8'd0)};
+        record[REC_BUFFER]                      = buffer;
+        record[REC_BANK_LSB+2:REC_BANK_LSB]     = {y_base[0], x_base[1:0]};
+        record[REC_ADDR_LSB+7:REC_ADDR_LSB]     = {buffer, y_base[3:1], x_base[5:2]};
+        record[REC_ADDR_LSB+15:REC_ADDR_LSB+8]  = {buffer, y_base[3:1], x_next};
         record[REC_ADDR_LSB+23:REC_ADDR_LSB+16] = {buffer, y_next, x_base[5:2]};
         record[REC_ADDR_LSB+31:REC_ADDR_LSB+24] = {buffer, y_next, x_next};
-        record[REC_FX_LSB+5:REC_FX_LSB]        = u[5:0];
-        record[REC_FY_LSB+5:REC_FY_LSB]        = v[5:0];
-        record[REC_BIN_LSB+4:REC_BIN_LSB]      = z[8:4];
-        record[REC_FZ_LSB+3:REC_FZ_LSB]        = z[3:0];
-        record[REC_SHIFT_LSB+1:REC_SHIFT_LSB]  = weight_shift;
+        record[REC_FX_LSB+5:REC_FX_LSB]         = u[5:0];
+        record[REC_FY_LSB+5:REC_FY_LSB]         = v[5:0];
+        record[REC_BIN_LSB+4:REC_BIN_LSB]       = z[8:4];
+        record[REC_FZ_LSB+3:REC_FZ_LSB]         = z[3:0];
+        record[REC_SHIFT_LSB+1:REC_SHIFT_LSB]   = shift;
       end
 
       assign records[REC_WIDTH*lane+REC_WIDTH-1-:REC_WIDTH] = record;
@@ -531,23 +457,34 @@ module ocl_projection (
   // ==========================================================================
   //
   // Fields of a lane that is not kept are forced to zero, so that the record
-  // never carries unknown values from a lane that was dropped.
+  // never carries unknown values from a lane that was dropped. The slot is
+  // held inverted, see above.
 
   wire [REC_WIDTH-1:0] mark_field = {{(REC_WIDTH-REC_BUFFER-1){1'b0}}, mark[LAST] & buffer_chain[LAST],
                                      {REC_BUFFER{1'b0}}};
 
+  reg  [1:0]           valid_held;
+  reg                  mark_held;
+  reg  [REC_WIDTH-1:0] record0_held;
+  reg  [REC_WIDTH-1:0] record1_held;
+
   always @(posedge control_clk) begin
     if (reset) begin
-      slot_valid   <= 2'b00;
-      slot_mark    <= 1'b0;
-      slot_record0 <= {REC_WIDTH{1'b0}};
-      slot_record1 <= {REC_WIDTH{1'b0}};
+      valid_held   <= 2'b11;
+      mark_held    <= 1'b1;
+      record0_held <= {REC_WIDTH{1'b1}};
+      record1_held <= {REC_WIDTH{1'b1}};
     end else begin
-      slot_valid   <= keep;
-      slot_mark    <= mark[LAST];
-      slot_record0 <= ({REC_WIDTH{keep[0]}} & records[REC_WIDTH-1:0]) | mark_field;
-      slot_record1 <= {REC_WIDTH{keep[1]}} & records[2*REC_WIDTH-1:REC_WIDTH];
+      valid_held   <= ~keep;
+      mark_held    <= ~mark[LAST];
+      record0_held <= ~(({REC_WIDTH{keep[0]}} & records[REC_WIDTH-1:0]) | mark_field);
+      record1_held <= ~({REC_WIDTH{keep[1]}} & records[2*REC_WIDTH-1:REC_WIDTH]);
     end
   end
+
+  assign slot_valid   = ~valid_held;
+  assign slot_mark    = ~mark_held;
+  assign slot_record0 = ~record0_held;
+  assign slot_record1 = ~record1_held;
 
 endmodule
