@@ -593,7 +593,12 @@ holds up to two kept samples (lane 0 first) or one mark. The queue raises
 
 The tile manager starts a tile with a one-cycle ``tile_start`` while the
 walker is idle and ``stall`` is low, with the buffer's configuration slot on
-its outputs in that cycle. The arbiter's grant register holds, in cycle G, the
+its outputs in that cycle. The walker then spends 44 cycles folding the tile
+origin and the bin mapping into the matrix columns with a bit-serial engine
+before its first slot, which costs about 1% of the workload rate and saves
+every multiplier of the projection. The sums are exact wherever the keep rule
+can pass, since ``0 < p[2] < 2^24`` bounds ``q_x`` and ``q_y`` to 43 bits and
+the bin numerator to 41 bits. The arbiter's grant register holds, in cycle G, the
 bank commands of the eight depth banks (enable, write, address), the two lanes'
 valid bits and records, and the depth fields of a load beat being written.
 The weight unit and the broadcast take everything from that register.
