@@ -4,22 +4,33 @@
 
 source flow/platform.tcl
 source flow/$::env(FLOW_LEVEL)/config.tcl
-set_thread_count 8
+set_thread_count [expr {[info exists thread_count] ? $thread_count : 8}]
 set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir/reports
 
 suppress_message STA 1212
 
 # Timing views of one corner, the slow one unless named
+# A stage that repairs setup and hold names its corners before this file is
+# sourced. The banks have only the typical view, which serves every corner.
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "ss"}]
-foreach lib $liberty($corner) {
-  read_liberty $lib
+if {![info exists corners]} {
+  set corners [list $corner]
 }
-foreach macro $macro_names {
-  read_liberty $library_dir/$macro.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach {block view} $block_views {
-  read_liberty [string map [list CORNER $corner] $view]
+foreach view_corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  foreach lib $liberty($view_corner) {
+    read_liberty {*}$scope $lib
+  }
+  foreach macro $macro_names {
+    read_liberty {*}$scope $library_dir/$macro.lib
+  }
+  foreach {block view} $block_views {
+    read_liberty {*}$scope [string map [list CORNER $view_corner] $view]
+  }
 }
 
 # Constraints

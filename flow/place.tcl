@@ -25,7 +25,13 @@ source flow/stitch.tcl
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+
+# Case analysis holds scan_en at 0, and the resizer leaves a constant net
+# alone, so the scan enable of every flop would stay on one unbuffered net.
+# The case is lifted for the electrical repair, which builds its tree.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement
 check_placement -verbose
@@ -35,6 +41,7 @@ check_supplies
 # Reports
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+set stage place
 source flow/report.tcl
 
 # ----------------------------------------------------------------------------

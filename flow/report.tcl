@@ -2,7 +2,7 @@
 # report.tcl : timing, area and constraint checks of a stage
 # ============================================================================
 
-set report $out_dir/reports/place
+set report $out_dir/reports/$stage
 set block [ord::get_db_block]
 
 # Constraint coverage
@@ -41,13 +41,16 @@ foreach macro $macros {
   }
 }
 
-# Timing at the slow corner
+# Timing at the loaded corners
 report_checks -path_delay max -group_path_count 30 -format end \
   > $report.endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
   -digits 1 > $report.paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 > $report.hold_paths.rpt
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
 
 # Cells and area
 set cells 0
@@ -58,6 +61,7 @@ set core [$block getCoreArea]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} continue
@@ -73,9 +77,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
 
-set summary [format "cells %d  scan_flops %d  slvt_pct %.1f  utilization_pct %.1f  wns_ps %.1f  tns_ps %.1f" \
+set summary [format "cells %d  scan_flops %d  slvt_pct %.1f  utilization_pct %.1f  wns_ps %.1f  tns_ps %.1f  hold_ps %.1f" \
   $cells $flops [expr {100.0 * $slvt / $cells}] $utilization \
-  [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+  [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold_wns]]
 puts "Summary: $summary"
 set handle [open $report.summary.rpt w]
 puts $handle $summary

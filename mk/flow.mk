@@ -100,19 +100,122 @@ $(eval $(call level_rules,ocl_sampler))
 $(eval $(call level_rules,ocl_lifter))
 
 # ----------------------------------------------------------------------------
+# Stages after placement
+# ----------------------------------------------------------------------------
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+STREAM_GDS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The feature banks have no layout in the platform.
+BLACK_BOXES_ocl_sampler := fakeram7_256x32
+
+define routed_rules
+
+build/$(1)/stamps/cts: build/$(1)/place.odb flow/cts.tcl flow/clock_report.tcl flow/report.tcl \
+    constraints/$(1)/func.sdc flow/$(1)/config.tcl $(FLOW_COMMON) flow-force
+	$$(stamp)
+
+build/$(1)/cts.odb: build/$(1)/stamps/cts
+	$$(call run_openroad,$(1),flow/cts.tcl,cts)
+
+build/$(1)/stamps/grt: build/$(1)/cts.odb flow/grt.tcl flow/clock_report.tcl flow/report.tcl \
+    constraints/$(1)/func.sdc flow/$(1)/config.tcl $(FLOW_COMMON) flow-force
+	$$(stamp)
+
+build/$(1)/grt.odb: build/$(1)/stamps/grt
+	$$(call run_openroad,$(1),flow/grt.tcl,grt)
+
+build/$(1)/stamps/route: build/$(1)/grt.odb flow/route.tcl flow/$(1)/config.tcl $(FLOW_COMMON) flow-force
+	$$(stamp)
+
+build/$(1)/route.odb: build/$(1)/stamps/route
+	$$(call run_openroad,$(1),flow/route.tcl,route)
+
+build/$(1)/stamps/eco: build/$(1)/route.odb flow/extract.tcl flow/eco.tcl constraints/$(1)/func.sdc \
+    flow/$(1)/config.tcl $(FLOW_COMMON) flow-force
+	$$(stamp)
+
+build/$(1)/eco.odb: build/$(1)/stamps/eco
+	$$(call run_openroad,$(1),flow/extract.tcl,extract)
+	$$(call run_openroad,$(1),flow/eco.tcl,eco)
+
+build/$(1)/stamps/finish: build/$(1)/eco.odb flow/finish.tcl flow/clock_report.tcl flow/report.tcl \
+    constraints/$(1)/func.sdc flow/$(1)/config.tcl $(FLOW_COMMON) flow-force
+	$$(stamp)
+
+build/$(1)/final/final.odb: build/$(1)/stamps/finish
+	$$(call run_openroad,$(1),flow/finish.tcl,finish)
+
+build/$(1)/stamps/stream: build/$(1)/final/final.odb flow/stream.py flow-force
+	$$(stamp)
+
+build/$(1)/final/final.gds: build/$(1)/stamps/stream
+	klayout -zz -r flow/stream.py \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(STREAM_LEFS)" \
+	  -rd gds_files="$(STREAM_GDS)" \
+	  -rd black_boxes="$(BLACK_BOXES_$(1))" \
+	  -rd def_file=build/$(1)/final/final.def \
+	  -rd design=$(1) \
+	  -rd out_file=$$@ > build/$(1)/logs/stream.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/stream.log; exit 1; }
+
+build/$(1)/final/layout.png: build/$(1)/final/final.gds flow/picture.py
+	klayout -zz -r flow/picture.py \
+	  -rd gds_file=$$< \
+	  -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd width=600 -rd height=1000 \
+	  -rd out_file=$$@ > build/$(1)/logs/picture.log 2>&1
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
+cts-$(1):   build/$(1)/cts.odb
+grt-$(1):   build/$(1)/grt.odb
+route-$(1): build/$(1)/route.odb
+eco-$(1):   build/$(1)/eco.odb
+final-$(1): build/$(1)/final/final.odb
+gds-$(1):   build/$(1)/final/final.gds build/$(1)/final/layout.png
+
+endef
+
+$(eval $(call routed_rules,ocl_sampler))
+
+# ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-build/ocl_sampler/stamps/abstract: build/ocl_sampler/place.odb flow/abstract.tcl \
+# Each timing view is written in a session of its own corner.
+build/ocl_sampler/stamps/views: build/ocl_sampler/final/final.odb flow/views.tcl \
     constraints/ocl_sampler/func.sdc flow/ocl_sampler/config.tcl $(FLOW_COMMON) flow-force
 	$(stamp)
 
-$(SAMPLER_VIEWS) &: build/ocl_sampler/stamps/abstract
+$(SAMPLER_VIEWS) &: build/ocl_sampler/stamps/views
 	@mkdir -p build/ocl_sampler/views
-	FLOW_CORNER=ss $(call run_openroad,ocl_sampler,flow/abstract.tcl,abstract_ss)
-	FLOW_CORNER=tt $(call run_openroad,ocl_sampler,flow/abstract.tcl,abstract_tt)
-	FLOW_CORNER=ff $(call run_openroad,ocl_sampler,flow/abstract.tcl,abstract_ff)
+	FLOW_CORNER=ss $(call run_openroad,ocl_sampler,flow/views.tcl,views_ss)
+	FLOW_CORNER=tt $(call run_openroad,ocl_sampler,flow/views.tcl,views_tt)
+	FLOW_CORNER=ff $(call run_openroad,ocl_sampler,flow/views.tcl,views_ff)
 
-.PHONY: abstract-ocl_sampler
+SAMPLER_HANDOFF := build/ocl_sampler/views/ocl_sampler_func.sdc \
+                   build/ocl_sampler/views/ocl_sampler_shift.sdc \
+                   build/ocl_sampler/views/ocl_sampler.spef \
+                   build/ocl_sampler/views/ocl_sampler.v \
+                   build/ocl_sampler/views/ocl_sampler.gds
+
+build/ocl_sampler/views/ocl_sampler_%.sdc: constraints/ocl_sampler/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+build/ocl_sampler/views/ocl_sampler.%: build/ocl_sampler/final/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+build/ocl_sampler/final/final.spef build/ocl_sampler/final/final.v build/ocl_sampler/final/final.def: \
+    build/ocl_sampler/final/final.odb
+
+.PHONY: views-ocl_sampler abstract-ocl_sampler
+views-ocl_sampler: $(SAMPLER_VIEWS) $(SAMPLER_HANDOFF)
 abstract-ocl_sampler: $(SAMPLER_VIEWS)
 
 # ----------------------------------------------------------------------------

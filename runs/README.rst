@@ -1,6 +1,6 @@
-====================
+=====================
 Leolark-OCL Flow Runs
-====================
+=====================
 
 1. Runs
 =======
@@ -13,17 +13,31 @@ extracted. Hold, overflow and DRC count are not measured before routing.
 
 The runs are listed in the following table.
 
-=====================  ===========  ========  =======  ====  ========  ===  =====================
-Run                    Stage        WNS (ps)  TNS      Hold  Overflow  DRC  Area
-=====================  ===========  ========  =======  ====  ========  ===  =====================
-sampler_place_1        place        +39.7     0        n/a   n/a       n/a  76.9 x 131 um, 53.0%
-check_floorplan_fault  floorplan    n/a       n/a      n/a   n/a       n/a  76.9 x 131 um, 51.2%
-=====================  ===========  ========  =======  ====  ========  ===  =====================
+=====================  ===========  ========  =======  ======  ========  ===  =====================
+Run                    Stage        WNS (ps)  TNS      Hold    Overflow  DRC  Area
+=====================  ===========  ========  =======  ======  ========  ===  =====================
+sampler_place_1        place        +39.7     0        n/a     n/a       n/a  76.9 x 131 um, 53.0%
+sampler_cts_1          cts          +20.3     0        +8.7    n/a       n/a  76.9 x 131 um, 56.7%
+sampler_grt_1          grt          n/a       n/a      n/a     128       n/a  76.9 x 131 um, 54.6%
+sampler_route_1        route        +21.5     0        +10.0   0         12   76.9 x 131 um, 54.7%
+check_floorplan_fault  floorplan    n/a       n/a      n/a     n/a       n/a  76.9 x 131 um, 51.2%
+top_place_1            place        +44.5     0        n/a     0         n/a  540 x 135 um, 41.5%
+=====================  ===========  ========  =======  ======  ========  ===  =====================
 
-The top (``ocl_lifter``) was synthesized once with the partitions as black
+The top (``ocl_lifter``) was first synthesized with the partitions as black
 boxes. Its own logic came to 58,486 cells against a plan of 17,000, of which
-the projection takes 24,867, the weight unit 14,818, the walker 7,561 and the
-sample queue 5,037. It has not been placed yet.
+the projection took 24,867, the weight unit 14,818, the walker 7,561 and the
+sample queue 5,037. After the projection, the walker and the weight unit were
+reduced it came to 37,030 cells and was placed in ``top_place_1``. Its area
+there is the share of the free rows of the centre and the channels, since the
+partitions and depth banks fill most of the core. Its overflow comes from a
+global route of the placed database.
 
-The records of the runs that decided something are ``sampler_place_1.rst``
-and ``check_floorplan_fault.rst``.
+From the clock tree on, timing is taken at SS for setup and at SS and FF
+for hold, with propagated clocks. The tree and global route figures rest on
+estimated parasitics. The hold column gives the worst hold slack after the
+stage's own repair.
+
+The records of the runs that decided something are ``sampler_place_1.rst``,
+``check_floorplan_fault.rst``, ``sampler_cts_1.rst``, ``sampler_grt_1.rst``,
+``sampler_route_1.rst`` and ``top_place_1.rst``.

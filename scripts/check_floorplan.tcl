@@ -38,6 +38,7 @@ set targets [dict create \
     north       {feature_data*}
     south       {result_data* scan_out*}
     channel_max 10
+    straight    {}
   } \
   ocl_lifter {
     utilization {}
@@ -50,6 +51,7 @@ set targets [dict create \
     north       {load_*}
     south       {res_data* acc_* clk rst_n scan_*}
     channel_max 10
+    straight    {feature_data* result_data*}
   }]
 set target [dict get $targets $design]
 
@@ -184,6 +186,39 @@ foreach side {west north south} {
   if {$checked} {
     verdict [expr {![llength $misplaced]}] "$checked pins on the $side edge[expr {$side eq "west" ? " in the lower [dict get $target west_band] um" : ""}][expr {[llength $misplaced] ? ", misplaced: [lrange $misplaced 0 5]" : ""}]"
   }
+}
+
+# Partition pins that join a block pin directly have it on their own track,
+# above or below them.
+set straight [dict get $target straight]
+if {[llength $straight]} {
+  set joined 0
+  set crooked {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      set wanted 0
+      foreach pattern $straight {
+        if {[string match $pattern $name]} {
+          set wanted 1
+        }
+      }
+      if {!$wanted} continue
+      set net [$iterm getNet]
+      set bterms [expr {$net eq "NULL" ? {} : [$net getBTerms]}]
+      set offset 1e9
+      if {[llength $bterms] == 1} {
+        set offset [um [expr {abs([[[lindex $bterms 0] getBBox] xCenter] - [[$iterm getBBox] xCenter])}]]
+      }
+      if {$offset <= 0.024} {
+        incr joined
+      } else {
+        lappend crooked "[$inst getName]/$name"
+      }
+    }
+  }
+  verdict [expr {$joined > 0 && ![llength $crooked]}] "$joined partition pins straight under or over their block pins[expr {[llength $crooked] ? ", [llength $crooked] not: [lrange $crooked 0 3]" : ""}]"
 }
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,7 @@ set design          ocl_lifter
 set macro_names     {fakeram_256x128}
 set block_views     {ocl_sampler build/ocl_sampler/views/ocl_sampler_CORNER.lib}
 set block_lefs(ocl_sampler) build/ocl_sampler/views/ocl_sampler.lef
+set thread_count    4
 
 # Synthesis
 set black_boxes     {ocl_sampler}
@@ -15,11 +16,13 @@ set synth_period_ps 909
 
 # Floorplan
 set die_height      135.0
+set strip_aspect    4.0
 set edge_margin     2.0
 set core_margin     0.54
 set pair_channel    10.0
-set centre_width    175.0
 set bank_channel    10.0
+set centre_fill     0.60
+set mouth           5.4
 set row_halo        1.08
 set min_row_width   2.0
 set min_layer       M2
@@ -27,12 +30,15 @@ set max_layer       M7
 
 # Power grid
 set strap_width     0.216
-set strap_spacing   2.484
-set strap_pitch     5.4
+set strap_spacing   1.134
+set strap_pitch     2.7
 set strap_offset    1.35
 set mesh_width      1.6
-set mesh_pitch      20.0
+set mesh_pitch      10.0
+set mesh_offset     2.0
+set stack_cut_pitch 0.078
+set mesh_cut_pitch  0.114
 
 # Scan and placement
 set scan_chains     8
-set place_density   0.35
+set place_density   0.55

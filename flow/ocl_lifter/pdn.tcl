@@ -2,34 +2,44 @@
 # pdn.tcl : ocl_lifter rails, M8 and M9 mesh, partition and bank stacks
 # ============================================================================
 
+# ----------------------------------------------------------------------------
 # Core grid
-# Rails reach M5 straps, which reach the mesh through via stacks. The mesh
-# vias from M8 to M9 keep a wider cut pitch, which the spacing rule needs.
+# ----------------------------------------------------------------------------
+# Rails reach M5 straps, which reach the mesh through via stacks. pdngen's
+# default cut arrays in the stacks from M5 to M8 break the V6 and V7 spacing,
+# and those from M8 to M9 the V8 spacing, so both are given a cut pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $mesh_width \
+  -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
+  -offset $mesh_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width \
+  -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
+  -offset $mesh_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch]
 
+# ----------------------------------------------------------------------------
 # Partitions
+# ----------------------------------------------------------------------------
 # Their M5 straps are their supply pins, joined from the M8 mesh above.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ocl_sampler} \
-  -orient {R0 MY} -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid partitions -layers {M5 M8}
+  -orient {R0 MY} -halo [list $row_halo $row_halo $row_halo $row_halo]
+add_pdn_connect -grid partitions -layers {M5 M8} \
+  -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 
+# ----------------------------------------------------------------------------
 # Depth banks
+# ----------------------------------------------------------------------------
 # Their M4 rails join M5 straps laid over each bank.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $macro_names \
   -orient {R0 MY} -halo [list $row_halo $row_halo $row_halo $row_halo]
 add_pdn_stripe -grid banks -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M8}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]

@@ -16,6 +16,7 @@ set die_height         131.0
 set core_margin        0.54
 set target_utilization 0.52
 set bank_channel       5.4
+set north_strip        2.7
 set row_halo           1.08
 set min_row_width      2.0
 set pin_band           45.0
@@ -31,3 +32,24 @@ set strap_offset       1.35
 # Scan and placement
 set scan_chains        4
 set place_density      0.62
+
+# Clock tree
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_wire_layer   M5
+set bank_gate_cell     ICGx4_ASAP7_75t_L
+
+# Repair, in ps
+set setup_margin       20
+set hold_margin        10
+set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Routing
+set layer_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+
+# The router stops after ten passes. From the sixth on, its last dozen
+# markers stayed where they were.
+set route_iterations   10
+
+# Fill
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -50,6 +50,11 @@ set core_top    [expr {[$core yMax] / $micron}]
 # at the north edge, each row as two facing pairs against the outer (east)
 # edge. Bank b takes slot b mod 4 from the inner side; even slots are
 # mirrored so that each pair's pins face one shared channel.
+#
+# The north row stands north_strip below the core edge. No layer of the
+# partition crosses a bank, and the address and control pins lie at the top
+# of each bank, so the strip carries the nets that reach the north channels
+# from the inner side.
 set banks {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $bank_master} {
@@ -70,7 +75,7 @@ set slot_x(2) [expr {$slot_x(3) - $bank_channel - $bank_width}]
 set slot_x(1) [expr {$slot_x(2) - $bank_width}]
 set slot_x(0) [expr {$slot_x(1) - $bank_channel - $bank_width}]
 set row_y(0)  [expr {ceil($core_bottom / $pitch) * $pitch}]
-set row_y(1)  [expr {floor(($core_top - $bank_height) / $pitch) * $pitch}]
+set row_y(1)  [expr {floor(($core_top - $bank_height - $north_strip) / $pitch) * $pitch}]
 
 foreach name $banks {
   regexp {g_bank\\?\[(\d+)\\?\]} $name -> index

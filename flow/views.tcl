@@ -1,15 +1,17 @@
 # ============================================================================
-# abstract.tcl : partition LEF and timing view of one corner
+# views.tcl : partition abstract and timing view of one corner
 # ============================================================================
 
 source flow/load.tcl
-read_db $out_dir/place.odb
+read_db $out_dir/final/final.odb
 
-# The timing views are written without a driver on the clock port.
+# The timing views are written without a driver on the clock port, which
+# write_timing_model would count into every arc. One corner is loaded, so
+# that each view has its own corner's clock-to-output.
+set ::clock_tree_built 1
 set ::timing_model_session 1
 read_constraints constraints/$::env(FLOW_LEVEL)/func.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $out_dir/final/final.spef
 
 file mkdir $out_dir/views
 write_timing_model -library_name ${design}_$corner -cell_name $design \

@@ -1,0 +1,75 @@
+# ============================================================================
+# cts.tcl : clock tree, propagated budgets, setup and hold repair
+# ============================================================================
+
+set corners {ss ff}
+source flow/load.tcl
+read_db $out_dir/place.odb
+read_constraints constraints/$::env(FLOW_LEVEL)/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+# The platform's clock wire RC is that of the lower layers (51 ohm/um). The
+# tree's trunks run on the upper layers, so they are estimated on M5.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Each bank is clocked through its own gate, so the tree builder takes the
+# gate as a macro sink and balances the bank against the registers. The bank
+# pins stay on their gates for the build. The gates are sized up first,
+# because an ICGx1 drives the 25 fF bank clock pin at over 250 ps of slew.
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [$pin instance] ref_name] ni $macro_names} continue
+  set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  replace_cell [get_full_name $gate] $bank_gate_cell
+}
+
+repair_clock_inverters
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree
+# ----------------------------------------------------------------------------
+# The port budgets now count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints constraints/$::env(FLOW_LEVEL)/func.sdc
+estimate_parasitics -placement
+
+set stage cts
+source flow/clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair at both corners
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# Hold buffers
+# Inputs count from the mean arrival with no minimum delay, and the banks
+# need 50 ps of hold, so most of the buffers sit at the ports and the bank
+# pins. The HB delay cells are kept from every other repair.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use $hold_cells
+global_connect
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+source flow/report.tcl
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+write_db $out_dir/cts.odb
