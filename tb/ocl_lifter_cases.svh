@@ -15,6 +15,10 @@ localparam int CASE_T6 = 6;
 localparam int CASE_T7 = 7;
 localparam int CASE_T8 = 8;
 
+// T5: request of tile 0 that times the beats, and the pair's first index
+localparam int T5_TRIGGER = 14;
+localparam int T5_PAIR    = 18;
+
 // ============================================================================
 // Views
 // ============================================================================
@@ -49,6 +53,16 @@ endfunction
 function automatic void send_first_voxel_view();
   send_plane(1.0, 0.3 - 0.45 * 31.0, 0.45, 0.0, 0.0, 0.2 - 1.7 * 3.0, 0.0, 1.7, 0.0);
   send_box(31, 46, 3, 6, 15, 15);
+endfunction
+
+// Lane 1 of each slot lies one row below lane 0 on a shared bank, and each
+// slot starts one row above the one before, so every sample conflicts with
+// the next and issues alone while the walker pushes two a cycle. The tile
+// ends with the merging pair (0, 0) and (1, 0) in one slot, behind 18
+// samples.
+function automatic void send_stair_view();
+  send_plane(1.0, 0.3, 1.0, 0.0, 0.0, 9.95, 0.9, -1.1, 0.0);
+  send_box(0, 1, 0, 9, 0, 0);
 endfunction
 
 // Four samples on base pixel (0, 0), which read beats 0 and 1
@@ -124,26 +138,23 @@ function automatic void case_shared_banks();
   sync_case(CASE_T4, 1, 0);
 endfunction
 
-// T5: the pair (0, 0) and (1, 0) of tile 1 waits in the queue behind tile
-// 0, and the tile gap frees it in A = G0 + 9, where G0 is tile 0's last
-// request, so tile 2's beats can be timed against it. Tile 2 reads columns
-// 2 and 3.
+// T5: tile 1 is opened and its beats 0 and 1 are loaded before tile 0's
+// first request. Request 14 of tile 0 then sets the stream: samples 15 to 17
+// issue one a cycle, so the pair reaches head 0 in A = G14 + 3, and beat 2
+// is accepted in A - 1. Tile 1 reads columns 2 and 3.
 function automatic void case_reserved_bank();
   start_case(CASE_T5);
-  send_chain_view();
+  send_stair_view();
   send_bins(0.0, 8.7, 0);
-  send_origin(0, 0);
-  send_pixels(PIXELS_RANDOM, 100);
-  send_plane(1.0, 0.4, 1.0, 0.0, 0.0, 0.6, 0.0, 0.0, 0.0);
-  send_box(0, 1, 0, 0, 0, 0);
-  send_pixels(PIXELS_RANDOM, 412);
   send_origin(0, 0);
   send_pixels(PIXELS_RANDOM, 100);
   send_plane(1.0, 2.3, 0.15, 0.0, 0.0, 0.5, 0.0, 0.3, 0.0);
   send_box(0, 3, 0, 1, 0, 0);
   send_pixels(PIXELS_RANDOM, 412);
-  sync_case(CASE_T5, 0, 5);
-  send_tile(0, 0, PIXELS_HIGH);
+  send_origin(0, 0);
+  send_pixels(PIXELS_HIGH, 2);
+  align_case(CASE_T5, 0, T5_TRIGGER, 2);
+  send_pixels(PIXELS_HIGH, 510);
 endfunction
 
 // T6: no beat is loaded until tile 1 has been requested
@@ -394,26 +405,36 @@ function automatic void check_shared_banks();
   end
 endfunction
 
-// T5: tile 0's last sample decided in A0 = G0 - 1; tile 2's beat of column 2 is
-// accepted in G0 + 8 and so is in the arbiter in A = A0 + 10, when the tile
-// gap frees the pair
+// T5: sample 17 of tile 0 is requested in A, so the pair is at the heads in
+// A, when beat 2 of tile 1 is in the arbiter. Samples 14 to 17 issue alone
+// in consecutive cycles with no beat in the arbiter, which shows the backlog.
 function automatic void check_reserved_bank();
   int base;
-  int request0;
+  int trigger;
+  int beat2;
 
-  if (!case_reached("T5", CASE_T5, -1, 2, -1))
+  if (!case_reached("T5", CASE_T5, T5_PAIR + 2, -1))
     return;
-  base     = case_base[CASE_T5];
-  request0 = last_request[base];
-  $display("INFO T5: tile %0d requested in %0d, beats 2 and 3 of tile %0d in %0d and %0d, pair requested in %0d and %0d",
-           base, request0, base + 2, beat_cycle[512 * (base + 2) + 2], beat_cycle[512 * (base + 2) + 3],
-           request_cycle[request_key(base + 1, 0)], request_cycle[request_key(base + 1, 1)]);
-  expect_cycle($sformatf("T5: beat 2 of tile %0d accepted", base + 2), beat_cycle[512 * (base + 2) + 2], request0 + 8);
-  expect_cycle($sformatf("T5: beat 3 of tile %0d accepted", base + 2), beat_cycle[512 * (base + 2) + 3], request0 + 9);
-  expect_cycle($sformatf("T5: first sample of tile %0d", base + 1), request_cycle[request_key(base + 1, 0)], request0 + 10);
-  expect_cycle($sformatf("T5: second sample of tile %0d", base + 1), request_cycle[request_key(base + 1, 1)], request0 + 11);
-  expect_alone("T5", base + 1, 0);
-  expect_alone("T5", base + 1, 1);
+  base    = case_base[CASE_T5];
+  trigger = request_cycle[request_key(base, T5_TRIGGER)];
+  beat2   = beat_cycle[512 * (base + 1) + 2];
+  $display("INFO T5: tile %0d request %0d in %0d, beats 2 and 3 of tile %0d in %0d and %0d, pair requested in %0d and %0d",
+           base, T5_TRIGGER, trigger, base + 1, beat2, beat_cycle[512 * (base + 1) + 3],
+           request_cycle[request_key(base, T5_PAIR)], request_cycle[request_key(base, T5_PAIR + 1)]);
+  for (int accepted = trigger - 2; accepted < beat2; accepted++)
+    require(!beat_in_cycle.exists(accepted), "T5 backlog issued with no beat in the arbiter");
+  for (int index = T5_TRIGGER; index < T5_PAIR; index++) begin
+    expect_alone("T5", base, index);
+    require(request_cycle[request_key(base, index)] == trigger + index - T5_TRIGGER,
+            $sformatf("T5 sample %0d of tile %0d requested in cycle %0d, one a cycle after request %0d",
+                      index, base, request_cycle[request_key(base, index)], T5_TRIGGER));
+  end
+  expect_cycle($sformatf("T5: beat 2 of tile %0d accepted", base + 1), beat2, trigger + 2);
+  expect_cycle($sformatf("T5: beat 3 of tile %0d accepted", base + 1), beat_cycle[512 * (base + 1) + 3], beat2 + 1);
+  expect_cycle($sformatf("T5: first sample of the pair of tile %0d", base), request_cycle[request_key(base, T5_PAIR)], beat2 + 2);
+  expect_cycle($sformatf("T5: second sample of the pair of tile %0d", base), request_cycle[request_key(base, T5_PAIR + 1)], beat2 + 3);
+  expect_alone("T5", base, T5_PAIR);
+  expect_alone("T5", base, T5_PAIR + 1);
 endfunction
 
 // T6: the second request of V is tile 1's first and comes 10 or more cycles
@@ -431,6 +452,7 @@ function automatic void check_voxel_in_two_tiles();
   request1 = first_request[base + 1];
   require(request_voxel[request_key(base + 1, 0)] == request_voxel[request_key(base, 0)],
           "T6 tile 1 starting with tile 0's voxel");
+  require(loaded_cycle[base + 1] < request0, "T6 tile 1 READY when tile 0's mark reaches the arbiter");
   for (int beat = request0 - 2; beat < request1; beat++)
     require(!beat_in_cycle.exists(beat), "T6 with no beat loaded");
   $display("INFO T6: voxel %05h requested in %0d and %0d", request_voxel[request_key(base, 0)], request0, request1);

@@ -26,6 +26,7 @@ localparam int DO_NOISE  = 8;
 localparam int DO_DRAIN  = 9;
 localparam int DO_CASE   = 10;
 localparam int DO_SYNC   = 11;
+localparam int DO_ALIGN  = 12;
 
 typedef struct packed {
   logic [3:0]   action;
@@ -94,6 +95,12 @@ endfunction
 // the next beat is offered in exactly that cycle.
 function automatic void sync_case(int number, int offset, int delay);
   add(DO_SYNC, delay, 1'b0, 512'({16'(number), 16'(offset)}));
+endfunction
+
+// Holds the stream until request `index` of tile `offset` of the case has
+// been seen, and then until `delay` cycles after it.
+function automatic void align_case(int number, int offset, int index, int delay);
+  add(DO_ALIGN, delay, 1'b0, 512'({16'(number), 16'(offset), 32'(index)}));
 endfunction
 
 // ============================================================================
@@ -272,6 +279,7 @@ task automatic run_program();
   command_t command;
   int       start;
   int       tile;
+  int       key;
 
   while (commands.size() > 0) begin
     command = commands.pop_front();
@@ -303,6 +311,22 @@ task automatic run_program();
           fail($sformatf("tile %0d still has samples to issue after 5000 cycles", tile));
         else if (last_request.exists(tile))
           while (cycle < last_request[tile] + int'(command.count))
+            idle_cycles(1);
+      end
+
+      DO_ALIGN: begin
+        key   = request_key(case_base[int'(command.data[63:48])] + int'(command.data[47:32]),
+                            int'(command.data[31:0]));
+        start = cycle;
+        while (!request_cycle.exists(key) && cycle - start < 5000)
+          idle_cycles(1);
+        if (!request_cycle.exists(key))
+          fail($sformatf("request %0d of tile %0d not seen after 5000 cycles", key % 65536, key / 65536));
+        else if (cycle > request_cycle[key] + int'(command.count))
+          fail($sformatf("request %0d of tile %0d in cycle %0d, too early to align the stream to it",
+                         key % 65536, key / 65536, request_cycle[key]));
+        else
+          while (cycle < request_cycle[key] + int'(command.count))
             idle_cycles(1);
       end
 
