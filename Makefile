@@ -37,12 +37,8 @@ early-lifter: synth-ocl_lifter
 # Layout picture of the placed top, committed as doc/layout.png
 # ----------------------------------------------------------------------------
 
-PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-
 picture:
-	echo 'read_db build/ocl_lifter/place.odb' > build/ocl_lifter/picture.tcl
-	echo 'write_def build/ocl_lifter/picture.def' >> build/ocl_lifter/picture.tcl
-	openroad -no_splash -exit build/ocl_lifter/picture.tcl > build/ocl_lifter/logs/picture.log 2>&1
-	klayout -zz -rd def_file=build/ocl_lifter/picture.def \
-	  -rd lef_files="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x128.lef build/ocl_sampler/views/ocl_sampler.lef" \
-	  -rd out_file=doc/layout.png -rd width=1200 -rd height=315 -r flow/picture_place.py
+	DB=build/ocl_lifter/place.odb BOXES=build/ocl_lifter/picture.boxes \
+	  openroad -no_splash -exit flow/picture_boxes.tcl > build/ocl_lifter/logs/picture.log 2>&1
+	klayout -zz -rd boxes=build/ocl_lifter/picture.boxes -rd out_file=doc/layout.png \
+	  -rd width=1200 -rd height=315 -r flow/picture_draw.py
