@@ -548,10 +548,10 @@ Unit                   Module                      Function
 Load unit              ``ocl_load_unit``           input register, packet decode, staging set, beat
                                                    count and column, load write reservation
 Tile manager           ``ocl_tile_manager``        buffer states and slots, ``load_ready``, tile start
-Walker                 ``ocl_walker``              box walk, per-tile fold of the tile origin and bin
-                                                   mapping into the matrix columns, running sums of
-                                                   the tile-relative numerators, depth and bin
-                                                   numerator
+Tile fold              ``ocl_tile_fold``           fold of the tile origin and bin mapping into the
+                                                   matrix columns as a tile opens, fold set
+Walker                 ``ocl_walker``              box walk, running sums of the tile-relative
+                                                   numerators, depth and bin numerator
 Projection             ``ocl_projection``          keep rule, dividers, bin, record
 Sample queue           ``ocl_sample_queue``        16-entry queue, registered stall
 Conflict arbiter       ``ocl_arbiter``             issue, merge, replay, reservation, tile gap,
@@ -591,17 +591,31 @@ slot presented during a stall is taken in the first cycle after it. A slot
 holds up to two kept samples (lane 0 first) or one mark. The queue raises
 ``stall`` when fewer than two entries would be free, so it never overflows.
 
+The tile fold unit folds the tile origin and the bin mapping into the matrix
+columns with a bit-serial engine, which saves every multiplier of the
+projection. It starts when a tile-origin packet is accepted, takes the origin
+from the packet and the rest of the staging set in the next cycle, before a
+later packet can change it, and its fold set holds the walker's step constants
+and start sums within 66 cycles of the packet (20 cycles to clear the engine,
+then 44 to fold). An abort restarts it. The tile is READY no earlier than 512 beats later,
+so the fold is always complete when the walker starts it. One fold set serves
+both buffers. A tile-origin packet is accepted only when the buffer that it
+opens is EMPTY, and by then the walker has started any tile of the other
+buffer, at the latest in the same cycle, so the fold set is never overwritten
+before it is taken. The sums are exact wherever the keep rule can pass, since
+``0 < p[2] < 2^24`` bounds ``q_x`` and ``q_y`` to 43 bits and the bin
+numerator to 41 bits.
+
 The tile manager starts a tile with a one-cycle ``tile_start`` while the
-walker is idle and ``stall`` is low, with the buffer's configuration slot on
-its outputs in that cycle. The walker then spends 44 cycles folding the tile
-origin and the bin mapping into the matrix columns with a bit-serial engine
-before its first slot, which costs about 1% of the workload rate and saves
-every multiplier of the projection. The sums are exact wherever the keep rule
-can pass, since ``0 < p[2] < 2^24`` bounds ``q_x`` and ``q_y`` to 43 bits and
-the bin numerator to 41 bits. The arbiter's grant register holds, in cycle G, the
-bank commands of the eight depth banks (enable, write, address), the two lanes'
-valid bits and records, and the depth fields of a load beat being written.
-The weight unit and the broadcast take everything from that register.
+walker is idle and ``stall`` is low, with the buffer's configuration slot
+(box and weight shift) on its outputs in that cycle. The walker takes the
+slot and the fold set with ``tile_start`` and puts out the tile's first slot
+two cycles later.
+
+The arbiter's grant register holds, in cycle G, the bank commands of the
+eight depth banks (enable, write, address), the two lanes' valid bits and
+records, and the depth fields of a load beat being written. The weight unit
+and the broadcast take everything from that register.
 
 15. Protocol Models
 ===================

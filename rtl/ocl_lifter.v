@@ -87,10 +87,8 @@ module ocl_lifter #(
   wire         stall;
   wire         tile_start;
   wire         tile_buffer;
-  wire [383:0] tile_matrix;
   wire [39:0]  tile_box;
-  wire [23:0]  tile_origin;
-  wire [41:0]  tile_mapping;
+  wire [1:0]   tile_shift;
 
   ocl_tile_manager u_tile_manager (
     .clk              (clk),
@@ -105,10 +103,8 @@ module ocl_lifter #(
     .tile_open_next   (tile_open_next),
     .tile_last_next   (tile_last_next),
     .load_buffer_next (load_buffer_next),
-    .stage_matrix     (stage_matrix),
     .stage_box        (stage_box),
-    .stage_mapping    (stage_mapping),
-    .stage_origin     (stage_origin),
+    .stage_shift      (stage_mapping[41:40]),
     .mark_taken       (mark_taken),
     .mark_buffer      (mark_buffer),
     .walker_idle      (walker_idle),
@@ -116,10 +112,30 @@ module ocl_lifter #(
     .load_ready       (load_ready),
     .tile_start       (tile_start),
     .tile_buffer      (tile_buffer),
-    .tile_matrix      (tile_matrix),
     .tile_box         (tile_box),
-    .tile_origin      (tile_origin),
-    .tile_mapping     (tile_mapping)
+    .tile_shift       (tile_shift)
+  );
+
+  wire [168:0] fold_step_i;
+  wire [168:0] fold_step_j;
+  wire [168:0] fold_step_k;
+  wire [168:0] fold_point;
+  wire [168:0] fold_pair;
+
+  ocl_tile_fold u_tile_fold (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .origin_accept (origin_accept),
+    .stage_matrix  (stage_matrix),
+    .stage_box     (stage_box[35:0]),
+    .stage_origin  (stage_origin),
+    .stage_mapping (stage_mapping[39:0]),
+    .fold_step_i   (fold_step_i),
+    .fold_step_j   (fold_step_j),
+    .fold_step_k   (fold_step_k),
+    .fold_point    (fold_point),
+    .fold_pair     (fold_pair)
   );
 
   // --------------------------------------------------------------------------
@@ -141,10 +157,13 @@ module ocl_lifter #(
     .stall        (stall),
     .tile_start   (tile_start),
     .tile_buffer  (tile_buffer),
-    .tile_matrix  (tile_matrix),
     .tile_box     (tile_box),
-    .tile_origin  (tile_origin),
-    .tile_mapping (tile_mapping),
+    .tile_shift   (tile_shift),
+    .fold_step_i  (fold_step_i),
+    .fold_step_j  (fold_step_j),
+    .fold_step_k  (fold_step_k),
+    .fold_point   (fold_point),
+    .fold_pair    (fold_pair),
     .walker_idle  (walker_idle),
     .walk_valid   (walk_valid),
     .walk_mark    (walk_mark),

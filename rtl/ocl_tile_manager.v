@@ -14,10 +14,8 @@ module ocl_tile_manager (
   tile_open_next,
   tile_last_next,
   load_buffer_next,
-  stage_matrix,
   stage_box,
-  stage_mapping,
-  stage_origin,
+  stage_shift,
   mark_taken,
   mark_buffer,
   walker_idle,
@@ -25,10 +23,8 @@ module ocl_tile_manager (
   load_ready,
   tile_start,
   tile_buffer,
-  tile_matrix,
   tile_box,
-  tile_origin,
-  tile_mapping
+  tile_shift
 );
 
   localparam EMPTY    = 2'd0;
@@ -50,10 +46,8 @@ module ocl_tile_manager (
   input  wire         tile_open_next;
   input  wire         tile_last_next;
   input  wire         load_buffer_next;
-  input  wire [383:0] stage_matrix;
   input  wire [39:0]  stage_box;
-  input  wire [41:0]  stage_mapping;
-  input  wire [23:0]  stage_origin;
+  input  wire [1:0]   stage_shift;
 
   input  wire         mark_taken;
   input  wire         mark_buffer;
@@ -63,10 +57,8 @@ module ocl_tile_manager (
   output reg          load_ready;
   output wire         tile_start;
   output wire         tile_buffer;
-  output wire [383:0] tile_matrix;
   output wire [39:0]  tile_box;
-  output wire [23:0]  tile_origin;
-  output wire [41:0]  tile_mapping;
+  output wire [1:0]   tile_shift;
 
   // --------------------------------------------------------------------------
   // Buffer states
@@ -145,9 +137,11 @@ module ocl_tile_manager (
   // Configuration slots
   // --------------------------------------------------------------------------
 
-  localparam SLOT = 384 + 40 + 24 + 42;
+  // A slot keeps the box and the weight shift. The matrix, origin and bin
+  // mapping are folded into the walker's rows as the tile opens.
+  localparam SLOT = 40 + 2;
 
-  wire [SLOT-1:0] slot_next = {stage_matrix, stage_box, stage_origin, stage_mapping};
+  wire [SLOT-1:0] slot_next = {stage_box, stage_shift};
   reg  [SLOT-1:0] slot0;
   reg  [SLOT-1:0] slot1;
 
@@ -178,9 +172,7 @@ module ocl_tile_manager (
 
   wire [SLOT-1:0] walk_slot = walk_buffer ? slot1 : slot0;
 
-  assign tile_matrix  = walk_slot[SLOT-1 -: 384];
-  assign tile_box     = walk_slot[105:66];
-  assign tile_origin  = walk_slot[65:42];
-  assign tile_mapping = walk_slot[41:0];
+  assign tile_box   = walk_slot[41:2];
+  assign tile_shift = walk_slot[1:0];
 
 endmodule

@@ -10,7 +10,7 @@ set thread_count    4
 
 # Synthesis
 set black_boxes     {ocl_sampler}
-set keep_modules    {ocl_load_unit ocl_tile_manager ocl_walker ocl_projection
+set keep_modules    {ocl_load_unit ocl_tile_manager ocl_tile_fold ocl_walker ocl_projection
                      ocl_sample_queue ocl_arbiter ocl_weight_unit ocl_broadcast}
 set synth_period_ps 909
 
