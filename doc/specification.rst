@@ -268,16 +268,18 @@ SAMPLING     the walker starts the tile                                  EMPTY
 Tiles are loaded into the buffers alternately and walked in the order in which
 they were loaded. The pointer to the next buffer to load moves when the 512th
 beat of a tile is accepted. An aborted tile's buffer stays LOADING and
-restarts at beat 0 with the new packet's configuration. The walker starts a READY tile while the previous tile's
-samples are still draining, since every sample carries its buffer bit.
+restarts at beat 0 with the new packet's configuration. The walker starts a
+READY tile while the previous tile's samples are still draining, since every
+sample carries its buffer bit.
 
 6.2 Configuration Staging
 -------------------------
 
 Configuration packets are written into one staging set, which keeps its values
 until it is written again. When a tile-origin packet is accepted, the whole
-staging set, with the new origin, is copied into the configuration slot of the
-buffer that the tile opens. A packet that is not sent again therefore keeps its
+staging set, with the new origin, is taken for the tile that the packet
+opens: the box and the weight shift into the buffer's configuration slot, and
+the matrix, origin and bin mapping into the tile fold (section 14.3). A packet that is not sent again therefore keeps its
 last value for every later tile, and a packet accepted after a tile-origin
 packet affects only later tiles. After reset every staging value is zero.
 
@@ -530,7 +532,9 @@ Queue depth  With load writes          Without load writes
 16           1,821                     1,919
 ===========  ========================  ===========================
 
-The queue has 16 entries, as planned. Only 31% of the walked voxels are kept
+The queue has 16 entries, as planned. The testbench's workload run on the
+RTL gives 1,819 voxels per 1,000 cycles, a result latency of 9 cycles and a
+longest tile load of 512 cycles. Only 31% of the walked voxels are kept
 in this workload, so the arbiter seldom limits the rate, and a denser workload
 would score lower. The longest tile load span is 512 cycles in every case.
 
