@@ -358,7 +358,7 @@ G       grant register, ``acc_valid``, ``acc_voxel``;
 G+1     depth read; two bin-pair selects at each bank;
         bilinear times ``fz``
 G+2     depth crossbar; depth-weighted products in
-        carry-save form; bank commands and corner bits launched
+        carry-save form; commands and corner bits launched
 G+3     final add, rounding, shift and saturation to 8 bits     bank command register; feature bank access
 G+4     weight broadcast                                        feature read and crossbar
 G+5                                                             products
