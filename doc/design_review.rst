@@ -38,8 +38,8 @@ R5    After a reset of the lifter alone at beat 300, the rest of   moderate  Pix
 R6    The eight depth banks take 133.8 um of the 175 um centre,    serious   10 um pin channels; partition inner-edge pins    top placement and global route
       so the pin channels can be at most 10.3 um wide.                       in the lower 45 um of the edge
 R7    Macro power counts the view's 1.345 pJ every edge plus the   moderate  Bank clocks gated off when idle; grids sized     static IR run of each level
-      required figure, so a grid sized for the required figure              for 4.6 mW and 7.1 mW a bank
-      alone misses its share of the drop.
+      required figure, so a grid sized for the required                      for 4.6 mW and 7.1 mW a bank
+      figure alone misses its share of the drop.
 R8    One depth field feeds two pin channels 43 um apart, but its  minor     Field registered once under its pins; the copy   top placement
       pins sit above only one of them.                                       crosses the neighbouring pair on M6
 R9    Counted from the tile-origin packet a tile takes at least    minor     ``tile_load_cycles`` counts from the first to    ``test=workload``

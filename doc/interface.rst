@@ -38,14 +38,14 @@ A pixel beat (``load_config`` low) carries two vertically adjacent pixels of
 one column. The fields are listed below; in general a pixel is
 ``32 * CHANNELS + 128`` bits wide.
 
-=====================  ====================================================
-Bits                   Field
-=====================  ====================================================
-``[255:0]``            pixel 0, even row
-``[511:256]``          pixel 1, odd row
-pixel ``[8c+7:8c]``    INT8 feature of channel c, 0 to 15
+===========================  ====================================================
+Bits                         Field
+===========================  ====================================================
+``[255:0]``                  pixel 0, even row
+``[511:256]``                pixel 1, odd row
+pixel ``[8c+7:8c]``          INT8 feature of channel c, 0 to 15
 pixel ``[128+4n+3:128+4n]``  4-bit depth code of bin n, 0 to 31
-=====================  ====================================================
+===========================  ====================================================
 
 Channel c belongs to partition ``c div CHANNELS``, so the feature fields of
 partition p lie directly above it. Beat k of a tile (k = 0 to 511) carries
