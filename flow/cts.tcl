@@ -10,8 +10,8 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
-# The platform's clock wire RC is that of the lower layers (51 ohm/um). The
-# tree's trunks run on the upper layers, so they are estimated on M5.
+# The platform's clock wire estimate (51 ohm/um) lies far above the routed
+# layers' resistance, so the tree is built and timed with M5's (19 ohm/um).
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ----------------------------------------------------------------------------

@@ -20,6 +20,7 @@ sampler_place_1        place        +39.7     0        n/a     n/a       n/a  76
 sampler_cts_1          cts          +20.3     0        +8.7    n/a       n/a  76.9 x 131 um, 56.7%
 sampler_grt_1          grt          n/a       n/a      n/a     128       n/a  76.9 x 131 um, 54.6%
 sampler_route_1        route        +21.5     0        +10.0   0         12   76.9 x 131 um, 54.7%
+sampler_route_2        signoff      +35.0     0        +5.4    0         0    76.9 x 131 um, 55.0%
 check_floorplan_fault  floorplan    n/a       n/a      n/a     n/a       n/a  76.9 x 131 um, 51.2%
 top_place_1            place        +44.5     0        n/a     0         n/a  540 x 135 um, 41.5%
 =====================  ===========  ========  =======  ======  ========  ===  =====================
@@ -36,8 +37,11 @@ global route of the placed database.
 From the clock tree on, timing is taken at SS for setup and at SS and FF
 for hold, with propagated clocks. The tree and global route figures rest on
 estimated parasitics. The hold column gives the worst hold slack after the
-stage's own repair.
+stage's own repair. The figures of ``sampler_route_2`` are sign-off's own, on
+extracted parasitics, and its DRC column counts the router's markers and the
+deck's judged markers.
 
 The records of the runs that decided something are ``sampler_place_1.rst``,
 ``check_floorplan_fault.rst``, ``sampler_cts_1.rst``, ``sampler_grt_1.rst``,
-``sampler_route_1.rst`` and ``top_place_1.rst``.
+``sampler_route_1.rst``, ``sampler_route_2.rst``, ``sampler_signoff_1.rst``
+and ``top_place_1.rst``.
