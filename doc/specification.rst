@@ -418,7 +418,10 @@ Feature bank area                8 x 8.36 x 42.0 um2                            
 --------------
 
 The eight feature banks stand in two rows of two facing pairs at the
-partition's outer side, one row at the north edge and one at the south. Each
+partition's outer side, one row at the north edge and one at the south. The
+north row stands 2.7 um below the core edge, so that routes can pass above it
+to the north pins, since no partition layer can cross a bank. The M5 straps
+end at the core edge, clear of the north and south pins. Each
 facing pair shares one pin channel. The crossbar and multipliers fill the
 inner 40 um and the band between the rows, and the result registers sit along
 the inner part of the south edge. The pins are at the inner edge (clock,
