@@ -23,6 +23,7 @@ sampler_route_1        route        +21.5     0        +10.0   0         12   76
 sampler_route_2        signoff      +35.0     0        +5.4    0         0    76.9 x 131 um, 55.0%
 check_floorplan_fault  floorplan    n/a       n/a      n/a     n/a       n/a  76.9 x 131 um, 51.2%
 top_place_1            place        +44.5     0        n/a     0         n/a  540 x 135 um, 41.5%
+top_place_2            place        +20.6     0        -7.8    n/a       n/a  540 x 135 um, 37,749 cells
 =====================  ===========  ========  =======  ======  ========  ===  =====================
 
 The top (``ocl_lifter``) was first synthesized with the partitions as black
@@ -43,5 +44,6 @@ deck's judged markers.
 
 The records of the runs that decided something are ``sampler_place_1.rst``,
 ``check_floorplan_fault.rst``, ``sampler_cts_1.rst``, ``sampler_grt_1.rst``,
-``sampler_route_1.rst``, ``sampler_route_2.rst``, ``sampler_signoff_1.rst``
-and ``top_place_1.rst``.
+``sampler_route_1.rst``, ``sampler_route_2.rst``, ``sampler_signoff_1.rst``,
+``top_place_1.rst`` and ``top_place_2.rst``. The top's hold column in
+``top_place_2`` is the ideal-clock figure before any hold repair.
