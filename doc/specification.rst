@@ -407,12 +407,17 @@ The main sizes are derived below.
 Quantity                         Derivation                                      Value
 ===============================  ==============================================  ===========
 Partition height                 strip height less 2 um margins                  131 um
-Partition width                  area at 52% utilization over height             85 um
-Depth bank row width             8 x 16.72 um                                    133.8 um
-Centre width                     bank row plus four 10 um pin channels           175 um
-Strip width                      4 x 85 + 2 x 10 + 175, rounded                  540 um
+Partition width                  netlist area at 52% utilization over height     76.9 um
+Depth bank row width             8 x 16.72 um, four pin channels of 10 um        173.7 um
+Strip width                      height times the 4:1 aspect ratio               540 um
+Centre width                     540 less 4 x 76.9, 2 x 9.9 and edge margins     208.2 um
 Feature bank area                8 x 8.36 x 42.0 um2                             2,809 um2
 ===============================  ==============================================  ===========
+
+The plan's partition of 85 um came from the estimate of 23,000 cells. The
+synthesized partition is smaller (16,645 cells), so the partitions are
+narrower and the centre is wider than planned, which gives the top's larger
+logic room below the bank row at about 42% of the free rows.
 
 10.2 Partition
 --------------
