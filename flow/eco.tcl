@@ -34,6 +34,10 @@ proc violations {} {
 puts [format "Before: setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+# A level's own repair that needs no new wires (flow/LEVEL/eco_pre.tcl)
+# comes first; what it leaves goes to the repair below.
+level_hook eco_pre
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -117,7 +121,16 @@ if {[violations]} {
     }
     incr rerouted [unroute_pins [list $iterm]]
   }
-  puts "ECO cells added or resized: [llength $changed], nets unrouted: $rerouted"
+  # The repair can also replace a net by new ones, which have no wires;
+  # the count of signal nets without wires shows all that the router is
+  # left to route.
+  set unwired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unwired
+    }
+  }
+  puts "ECO cells added or resized: [llength $changed], nets unrouted: $rerouted, signal nets without wires: $unwired"
   global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
 
   # A pin left without an access point (DRT-1231) stops the router, often on
@@ -146,7 +159,7 @@ if {[violations]} {
   }
   puts "ECO route violations: [detailed_route_num_drvs]"
 } else {
-  puts "No violations on extracted parasitics; the routed database is kept."
+  puts "No violations left on extracted parasitics; the routed wires are kept."
 }
 
 # ----------------------------------------------------------------------------

@@ -145,8 +145,8 @@ build/$(1)/stamps/route: build/$(1)/grt.odb flow/route.tcl flow/$(1)/config.tcl 
 build/$(1)/route.odb: build/$(1)/stamps/route
 	$$(call run_openroad,$(1),flow/route.tcl,route)
 
-build/$(1)/stamps/eco: build/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/stage.tcl constraints/$(1)/func.sdc \
-    flow/$(1)/config.tcl $(FLOW_COMMON) flow-force
+build/$(1)/stamps/eco: build/$(1)/route.odb flow/extract.tcl flow/eco.tcl $(wildcard flow/$(1)/eco_*.tcl) \
+    flow/stage.tcl constraints/$(1)/func.sdc flow/$(1)/config.tcl $(FLOW_COMMON) flow-force
 	$$(stamp)
 
 # The ECO starts afresh from the routed database up to three times: an
