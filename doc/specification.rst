@@ -476,6 +476,15 @@ inputs straight from the top's ports meet hold without buffers, which would
 find no free row over a partition. The last cell of each such branch is sized
 to bring it nearest its aim.
 
+The last misses of the routed top are mended in its ECO stage, on the
+extracted parasitics, first by swapping cells between their LVT and SLVT
+twins, which share outline and pin shapes, so that no wire changes: clock
+cells above the port registers furthest from the mean, the feed line of a
+partition whose lead came out short of its port budgets, the driver of a pin
+over its slew limit and a cell on a path short of hold. Only what such swaps
+cannot mend is repaired with new or resized cells and routed again, which on
+the top is a detailed route of the whole die.
+
 Scan is full. Every flop is mapped to a plain flip-flop and swapped for
 ``SDFHx1`` by the project's own script, and the scan flops have no
 asynchronous reset, hence the synchronous reset. Each partition has four
@@ -503,8 +512,9 @@ Macro                  Required           View, every cycle   Sized for
 ``fakeram_256x128``    4.0 mW             3.1 mW              7.1 mW
 =====================  =================  ==================  ==================
 
-Flops and clock buffers are LVT. SLVT is used on critical paths, at most 32%
-of cells.
+Flops and the tree builder's clock buffers are LVT; the clock cells that the
+top's ECO swaps (section 11) are SLVT. SLVT is used on critical paths, at most
+32% of cells.
 
 12. Timing Budgets
 ==================
