@@ -177,3 +177,42 @@ routed top the partitions' registers lead the top's mean by 22.2, 46.8,
 ``u_sampler0`` and ``u_sampler3`` came out slower than estimated, so these
 two see their inputs earlier. The balance is to be corrected on routed
 estimates. The budget record stays open on that one group.
+
+6. Fourth Flat Timing, after the Top's ECO
+==========================================
+
+The top's ECO stage (``runs/top_eco_1.rst``) then made the feed line of
+``u_sampler0`` 13.7 ps faster at SS by swapping two of its buffers to their
+SLVT twins, with no new wire, and mended the top's last hold, slew and port
+skew misses the same way. The fourth flat timing (``make flat-timing`` in
+``make signoff``, generated table ``runs/flat_timing_4.rst``) read the
+signed-off partition of ``sampler_route_5`` and that top (``top_eco_1``),
+routed and extracted. Every net was annotated.
+
+=====================  ===========  ==========  ==========  ==========  ==========  ============
+Port group             After        u_sampler0  u_sampler1  u_sampler2  u_sampler3  State
+=====================  ===========  ==========  ==========  ==========  ==========  ============
+``rst_n``              50 / 680     648.0       621.3       653.8       677.1       met
+                                    79.1        71.9        94.4        106.2       met
+``bank_* sample_*``    25 / 630     483.5       439.2       354.7       395.5       met
+                                    55.9        72.1        39.2        29.4        met
+``feature_data*``      -30 / 500    473.7       478.9       479.5       464.6       met
+                                    -26.6       -5.6        -5.0        -27.1       met
+``result_data*``       -10 / 420    306.3       301.2       300.6       315.4       met
+                                    26.3        5.3         4.7         26.8        met
+``scan_in*`` (func)    -10 / 560    538.6       496.3       511.3       542.1       met
+                                    10.1        2.6         9.1         9.1         met
+``scan_out*`` (func)   -5 / 420     357.8       318.2       306.6       367.9       met
+``scan_in*`` (shift)   -10 / 2700   2622.1      2579.9      2594.9      2625.6      met
+                                    11.7        4.2         10.7        10.7        met
+``scan_out*`` (shift)  -5 / 2600    2499.2      2459.6      2448.0      2509.3      met
+=====================  ===========  ==========  ==========  ==========  ==========  ============
+
+The lines are as in section 5. Every budget is met in all four instances.
+Flat setup slack is +30.8 ps and flat hold slack +1.0 ps. The smallest
+margins are ``rst_n`` setup in ``u_sampler3`` (2.9 ps), feature hold in
+``u_sampler3`` (2.9 ps) and in ``u_sampler0`` (3.4 ps), and bank and sample
+hold in ``u_sampler3`` (4.4 ps). The feed line of ``u_sampler0`` moved its
+feature hold from -30.5 to -26.6 ps at FF, less than its 13.7 ps at SS,
+since the SLVT gain is smaller at FF. The budget record is closed on this
+run.

@@ -12,8 +12,9 @@ channels in eight feature banks.
 
 ![Routed top level](doc/layout.png)
 
-The picture shows the routed top of run `top_route_6` (files of commit
-`b878e66`, without ECO, drawn by `make picture` from its final database): the
+The picture shows the routed top after its ECO (`top_eco_1`, files of commit
+`4f1b1b8`, drawn by `make picture` from its final database; the ECO swapped
+five cells in place, so the picture equals that of `top_route_6`): the
 four partitions (brown), the eight depth banks in four facing pairs along the
 north edge (grey) and the top's cells in the centre and the channels (blue).
 
@@ -21,44 +22,49 @@ The partition `ocl_sampler` is signed off: rebudgeted once from the flat
 timing of both levels (specification section 12, `doc/budget_record.rst`)
 and built again from synthesis with its clock nets on M4 and M5
 (`sampler_route_5`, files of commit `b878e66`), its whole sign-off run ends
-in SIGNOFF PASS (27 checks). The block is not signed off. The top was built
-again from synthesis on the signed-off partition's views (`top_route_6`,
-files of `b878e66`) and routed without marker; its whole sign-off run
-without ECO (`top_signoff_4`) passes 24 checks and misses hold by 0.5 ps at
-one endpoint, slew at one pin (0.330 ns against 0.32), port skew by 1.2 ps,
-port buffers and one deck rule that the command cannot judge here. Every
-miss stands in `signoff/pending` and below.
+in SIGNOFF PASS (28 checks in `make signoff` at `4f1b1b8`). The block is not
+signed off. The top was built again from synthesis on the signed-off
+partition's views (`top_route_6`, files of `b878e66`) and routed without
+marker; its ECO stage mended its last hold, slew and port skew misses by
+swapping five cells to their LVT or SLVT twins, with no new wire
+(`top_eco_1`, files of `4f1b1b8`). Its whole sign-off run in `make signoff`
+(`top_signoff_5`) ends in SIGNOFF OPEN: 28 checks pass, and two stay open
+under `signoff/pending`: a buffer at each of the 800 ports that join a
+partition pin straight, and one deck rule that the command cannot judge
+here (`tool:`). Flat timing across both levels meets every port budget
+(`runs/flat_timing_4.rst`).
 
 ## Targets and results
 
 The targets of the specification and the figures measured are listed below.
 Every figure that rests on the typical-only SRAM views is an estimate. The
 partition's figures come from run `sampler_route_5` (files of commit
-`b878e66`), the top's from the rebuilt top `top_route_6` (files of
-`b878e66`, routed, without ECO) and its sign-off run `top_signoff_4`, unless
-the last column names another.
+`b878e66`, signed off again in `make signoff` at `4f1b1b8`), the top's from
+the rebuilt top `top_route_6` (files of `b878e66`, routed) after its ECO
+`top_eco_1` (files of `4f1b1b8`) and its sign-off run `top_signoff_5`,
+unless the last column names another.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Clock, partition | 909 ps at SS, hold at FF | setup +30.8 ps, hold +3.6 ps, routed and extracted, after the rebudget (estimate); SIGNOFF PASS | sign-off, `sampler_route_5` |
-| Clock, top | 909 ps at SS, hold at FF | setup +34.5 ps; hold -0.5 ps at 1 endpoint, which the ECO repairs and which was not run to its end; routed and extracted (estimate) | sign-off, `top_signoff_4` |
-| Flat timing, both levels | every port group within its budget | on the balanced top without ECO: setup +30.8 ps, hold -0.5 ps (the top's own miss); every budget met but the feature hold of `u_sampler0`, 0.5 ps early (estimate). After the rebudget, on `top_route_5`: `rst_n` 40.3 ps late, feature hold 16.9 ps early; before it: setup -97.8 ps | `make flat-timing`, `runs/flat_timing_3.rst`, `runs/flat_timing_2.rst`, `doc/budget_record.rst` |
-| Modes | `func`, `shift` | both constrained; every sign-off timing item of the partition passes in both; the top's `constrained`, `sdc` and `exceptions` pass | `sampler_route_5`, `top_signoff_4` |
-| I/O budgets | 410, 455, 500, 365 ps | in the SDC of both modes; sign-off `sdc` passes at both levels | `sampler_route_5`, `top_signoff_4` |
-| Vt mix | SLVT at most 32% | partition 10.8% (`sampler_route_5`), top 12.3% (`top_route_6`) | `make check-vt-mix-ocl_sampler`, `make check-vt-mix-ocl_lifter` |
+| Clock, top | 909 ps at SS, hold at FF | setup +34.5 ps, hold +1.0 ps, routed and extracted, after the ECO (estimate); port skew 40.9 ps (limit 45.5), clock pin slew 50.4 ps (limit 60) | sign-off, `top_signoff_5` |
+| Flat timing, both levels | every port group within its budget | every budget met in all four instances; setup +30.8 ps, hold +1.0 ps; smallest margin 2.9 ps (estimate). Without the top's ECO (`top_route_6`): feature hold of `u_sampler0` 0.5 ps early; after the rebudget, on `top_route_5`: `rst_n` 40.3 ps late; before it: setup -97.8 ps | `make flat-timing`, `runs/flat_timing_4.rst`, `runs/flat_timing_3.rst`, `runs/flat_timing_2.rst`, `doc/budget_record.rst` |
+| Modes | `func`, `shift` | both constrained; every sign-off timing item of both levels passes in both | `sampler_route_5`, `top_signoff_5` |
+| I/O budgets | 410, 455, 500, 365 ps | in the SDC of both modes; sign-off `sdc` passes at both levels | `sampler_route_5`, `top_signoff_5` |
+| Vt mix | SLVT at most 32% | partition 10.8% (`sampler_route_5`), top 12.3% (`top_eco_1`) | `make check-vt-mix-ocl_sampler`, `make check-vt-mix-ocl_lifter` |
 | Partition utilization | 52% | 54.9% routed | `sampler_route_5` |
 | Channels between partitions | at most 10 um | 9.9 um | floorplan check, `top_route_6` placement |
-| Layers | partition M1 to M5, top M1 to M7, power M8/M9 | partition M2 to M5 used, clock nets M4 and M5; top routed on M2 to M7 with 0 markers, mesh on M8 and M9; sign-off `routing` and `lvs` pass | `sampler_route_5`, `top_signoff_4` |
-| Static IR drop | 0.8% partition, 2.2% top | partition 0.56%; top VDD 2.09%, VSS 1.48% at the assumed bump grid on the 5.4 um mesh (estimate) | `sampler_route_5`, `top_signoff_4` |
-| Power | none | partition 26.5 mW, block 164.0 mW on the workload (estimate) | `sampler_route_5`, `top_signoff_4` |
-| DRC | clean GDS at sign-off | partition 0; top: M4.W.3 52 on the partition's own via4 pads over its banks, whose LEF pins the top's run does not take in (pending, `tool:`, the same with signoff 1.6d; `make check-pad-markers` stands in and places all 52 on bank pins) | `sampler_route_5`, `top_signoff_4` |
+| Layers | partition M1 to M5, top M1 to M7, power M8/M9 | partition M2 to M5 used, clock nets M4 and M5; top routed on M2 to M7 with 0 markers, mesh on M8 and M9; sign-off `routing` and `lvs` pass | `sampler_route_5`, `top_signoff_5` |
+| Static IR drop | 0.8% partition, 2.2% top | partition 0.56%; top VDD 2.09%, VSS 1.48% at the assumed bump grid on the 5.4 um mesh (estimate) | `sampler_route_5`, `top_signoff_5` |
+| Power | none | partition 26.5 mW, block 164.0 mW on the workload (estimate) | `sampler_route_5`, `top_signoff_5` |
+| DRC | clean GDS at sign-off | partition 0; top: M4.W.3 52 on the partition's own via4 pads over its banks, whose LEF pins the top's run does not take in (pending, `tool:`, the same with signoff 1.6d in `top_signoff_4` and `top_signoff_5`; `make check-pad-markers` stands in and places all 52 on bank pins) | `sampler_route_5`, `top_signoff_5` |
 | Sustained rate | at least 1,500 voxels per 1,000 cycles | 1,819 | bench `test=workload` |
 | Result latency | at most 12 cycles | 9 | bench `test=workload` |
 | Tile load | at most 512 cycles | 512 | bench `test=workload` |
 | Cells, partition | 23,000 planned | 16,637 synthesized, 18,333 routed | `sampler_route_5` |
-| Cells, top own | 17,000 planned, 51,000 allowed in synthesis | 37,204 synthesized, 44,143 routed | `top_signoff_4` |
-| Bench, mutants, coverage | pass; 85% and 70% of mutants; 90% lines and branches | pass; top 100% and 100%, partition 93.3% and 80%; 100% lines, 100% branches | `make ci`, sign-off `sampler_route_5`, `top_signoff_4` |
-| Equivalence, gate simulation | final netlist equal to synthesis and RTL | both levels pass | `sampler_route_5`, `top_signoff_4` |
+| Cells, top own | 17,000 planned, 51,000 allowed in synthesis | 37,204 synthesized, 44,143 routed | `top_signoff_5` |
+| Bench, mutants, coverage | pass; 85% and 70% of mutants; 90% lines and branches | pass; top 100% and 100%, partition 93.3% and 80%; 100% lines, 100% branches | `make ci`, sign-off `sampler_route_5`, `top_signoff_5` |
+| Equivalence, gate simulation | final netlist equal to synthesis and RTL | both levels pass | `sampler_route_5`, `top_signoff_5` |
 
 `CHANNELS` is 4. At 4 the partition has 16,645 cells after its first synthesis;
 6 would be nearest the plan's 23,000 but needs a macro wider than the
@@ -90,55 +96,48 @@ Closed:
   (`runs/top_route_6.rst`), with the partitions and the port registers'
   branch balanced against the measured mean of the top's registers and a
   second electrical repair at global route: global route without overflow,
-  detailed route without marker in 2 h 10 min; in its sign-off run
-  (`runs/top_signoff_4.rst`) setup (+34.5 ps), clock pin slew, `levels`,
-  equivalence, gate simulation, LVS, routing and the static drop (VDD 2.09%,
-  VSS 1.48%) pass. Flat timing across both levels meets every port budget
-  but one by 0.5 ps (`runs/flat_timing_3.rst`).
+  detailed route without marker in 2 h 10 min.
+- The top's ECO stage (`runs/top_eco_1.rst`): on the extracted routed top
+  it first swaps cells between their LVT and SLVT twins, which share
+  outline and pins, so that no wire changes (`flow/ocl_lifter/eco_pre.tcl`,
+  specification section 11). Five swaps mended the port skew (46.7 to 40.9
+  ps, measured as sign-off measures it), the one slew miss, the one hold
+  miss (-0.5 to +1.0 ps worst) and the short clock lead of `u_sampler0`
+  (13.7 ps earlier); nothing was left for the stage's repair with new cells,
+  whose route is a pass over the whole die. The stage took 6 minutes.
+- `make signoff` at `4f1b1b8` (`runs/top_signoff_5.rst`): it ran again the
+  stages whose inputs had changed (both ECO stages; the partition's came out
+  byte for byte as before, so its finish and views kept their stamps; the
+  top's finish, GDS and views), then `signoff run` whole on both levels and
+  the project's own checks, and exited 0. The partition ends in SIGNOFF
+  PASS (28 checks). The top ends in SIGNOFF OPEN: 28 checks pass, among
+  them slack (setup +34.5 ps, hold +1.0 ps), clocks (port skew 40.9 ps,
+  clock pin slew 50.4 ps), levels, equivalence, gate simulation, LVS,
+  routing and the static drop (VDD 2.09%, VSS 1.48%); the two open items
+  are below.
+- Flat timing across both levels on this top (`runs/flat_timing_4.rst`):
+  every port budget of the four instances is met, setup +30.8 ps, hold
+  +1.0 ps. The budget record is closed (`doc/budget_record.rst`, section 6).
 - The top's hand-off views (`make views-ocl_lifter`: GDS, LEF, Liberty at
   SS, TT and FF, netlist, SPEF, SDC of both modes) were written from this
   top, one session a corner; they were not read by a consumer.
-- The project's own checks: scan shift, four-state, Vt mix, floorplan, clock
-  gating, bump feed points, functional drivers across the top's clock tree and
-  flat timing (`make own-checks`), each seen to fail once on a bad input
-  (`runs/checks.rst`). On the signed-off partition scan shift (4 chains,
-  longest 449 flops) and Vt mix (10.8% SLVT) pass; on the top of
-  `top_route_6` scan shift (24 chains, longest 1,101 flops), four-state (RTL,
-  partition and top netlists), Vt mix (12.3% SLVT), the functional driver
-  check across its tree (79,903 pins), the floorplan check (channels 9.9
-  um), the bump feed points (500 VDD and 460 VSS points, matching the
-  configuration) and the M4.W.3 stand-in pass. The scripts of the floorplan
-  and feed point checks were run directly on the databases: their `make`
-  targets would first run the partition's ECO stage again, whose script
-  changed after this build.
+- The project's own checks (`make own-checks`), each seen to fail once on a
+  bad input (`runs/checks.rst`), all passed in `make signoff` at
+  `4f1b1b8`: scan shift (partition 4 chains, longest 449 flops; top 24
+  chains, longest 1,101 flops), four-state (RTL, partition and top
+  netlists), Vt mix (10.8% and 12.3% SLVT), the functional driver check
+  across the top's tree (79,903 pins), both floorplan checks (partition
+  utilization 53.4% at placement; channels 9.9 um), the bump feed points
+  (500 VDD and 460 VSS points), flat timing and the M4.W.3 stand-in.
 
 Open:
-- The top's ECO was not run to its end. On the routed top of `top_route_6`
-  it would repair one slew pin (0.330 ns) and one hold endpoint (-0.5 ps);
-  started by hand at `4b83abd` in a folder of its own, it put in 13 hold
-  buffers, left the slew net unchanged and unrouted no net by its own list,
-  and was stopped in its first route pass. Every route of the ECO stage is a
-  pass over the whole die (about 7 min on the partition, 20 to 50 min on the
-  top), however few cells changed; on `top_route_3` and `top_route_5` a pass
-  stopped on `DRT-1231` at a pin that the repair did not touch, and the
-  stage's fresh restart for that case has not been tried in practice.
-- Port skew: 28 of 333 port registers, in the load unit, arrive up to 46.7 ps
-  after sign-off's mean at SS (limit 45.5 ps). Their branch met the mean
-  within 3.3 ps on the placement's estimates; the routed tree moved it. The
-  partitions' leads moved likewise: 49.3 to 51.1 ps at the tree stage, 22.2,
-  46.8, 47.4 and 27.3 ps routed, the 220 um feed lines of `u_sampler0` and
-  `u_sampler3` coming out slower than estimated. The balance of the branches
-  that follow the mean is to be corrected on global route's estimates, and
-  the aim taken as sign-off measures it (each register midway between its
-  early and late arrival).
-- Flat timing (`runs/flat_timing_3.rst`): the feature inputs of `u_sampler0`
-  arrive 0.5 ps before their -30 ps minimum at FF, from the same small lead;
-  the budget record stays open on that group (`doc/budget_record.rst`,
-  section 5).
 - Sign-off's `electrical` check wants a buffer at each of the 800 ports that
-  join a partition pin straight; the first cell behind each is the partition's
-  own port buffer, and the top has no rows there: the partitions fill 131 of
-  the strip's 135 um height.
+  join a partition pin straight (the `load_data` slices of the partitions'
+  feature inputs, `res_data` and scan); the first cell behind each is the
+  partition's own port buffer, and the top has no rows there: the
+  partitions fill 131 of the strip's 135 um height. Rows for these buffers
+  need a band between each partition and the die edge, a new floorplan of
+  the top.
 - The deck's M4.W.3 fires 52 times on the partition's own M4 pads (216 x 96
   nm) under the via4 arrays that join its feature banks to its M5 straps. In
   the partition's own run the banks are taken as their LEF pins and the pads
@@ -147,10 +146,25 @@ Open:
   drc`, same 52 markers). This is a limit of the command for a black box
   inside a hardened block: the pending row starts with `tool:`.
   `make check-pad-markers` stands in (`runs/checks.rst`, section 11): all 52
-  markers of `top_route_5` and of `top_route_6` lie on M4 pins of the
-  partitions' banks, where the partition's own run, which passes this rule
-  on the same GDS, merges pad and pin. The check does not judge the pad's
-  width. Tried again with signoff 1.6d (`top_signoff_4`): the same 52.
+  markers of `top_route_5`, `top_route_6` and `top_eco_1` lie on M4 pins of
+  the partitions' banks, where the partition's own run, which passes this
+  rule on the same GDS, merges pad and pin. The check does not judge the
+  pad's width. Tried again with signoff 1.6d in `top_signoff_4` and
+  `top_signoff_5`: the same 52.
+- The clock balance of the tree stage still aims on the placement's
+  estimates and at the mean of late arrivals; on the routed top the port
+  branch came out 1.2 ps over the limit and the partitions' leads 22 to 47
+  ps where it aimed at 50. The ECO's swaps mended this top; a rebuilt top
+  may need other swaps, and `u_sampler0`'s shift of 13.7 ps is set in the
+  ECO script from this top's flat timing.
+- The ECO's repair with new cells has not run on the top: it was not
+  needed. Its route is a pass over the whole die (about 7 min on the
+  partition, 20 to 50 min a pass on the top), and its restart on a pin
+  without access point (`DRT-1231`) has not been tried in practice.
+- The finish stage reads the constraints before its extraction, so its
+  report chooses the port budgets' reference register on estimated wires
+  and gave hold -0.0 ps for this top, where the ECO stage and sign-off,
+  which read them after the parasitics, give +1.0 ps.
 - 110 repair buffers that fed only scan inputs before the top's chains were
   stitched again drive nothing: deleting them made the next repair crash.
 - Six mutants of the partition's own draw survive in sign-off (bank and lane
@@ -160,12 +174,11 @@ Open:
   within the size bar of sign-off.
 - The tile fold keeps one fold set for both buffers. Its safety rests on an
   ordering argument (specification section 14.3) that no model checks.
-- Reproducibility: both levels of this state were built by `make` from
-  synthesis at `b878e66`, except that the top's finish read its routed
-  database as the ECO's (a copy of `route.odb`). The ECO script changed
-  after (`4b83abd`), so `make` at a later commit runs the partition's ECO
-  stage again, and the top's.
-- `make signoff` has not been run end to end from a clean checkout.
+- Reproducibility: `make signoff` ran at `4f1b1b8` on the build folder of
+  earlier runs, so the stages before both ECO stages came from the builds
+  of `b878e66`, whose content stamps matched. A build from a clean
+  checkout is under way (see below), and no `make signoff` has run from a
+  clean checkout yet.
 
 ## Use
 
