@@ -5,8 +5,6 @@
 set corners {ss ff}
 source flow/load.tcl
 read_db $out_dir/eco.odb
-set ::clock_tree_built 1
-read_constraints constraints/$::env(FLOW_LEVEL)/func.sdc
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -43,6 +41,18 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 file delete $design.totCap
 write_spef $final_dir/final.spef
+# The constraints are read once the parasitics are, and the parasitics
+# again after them, as sign-off reads them: the port budgets count from the
+# register nearest the mean arrival, which the constraints choose when they
+# are read, and a load that they set is timed wrongly until the SPEF is read
+# again. Read ahead of extraction, they chose the register on estimated
+# wires, and the report of the top after top_eco_1 read hold -0.0 ps where
+# sign-off read +1.0 ps.
+foreach view_corner $corners {
+  read_spef -corner $view_corner $final_dir/final.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/$::env(FLOW_LEVEL)/func.sdc
 foreach view_corner $corners {
   read_spef -corner $view_corner $final_dir/final.spef
 }
