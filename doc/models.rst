@@ -5,40 +5,46 @@ Leolark-OCL Protocol Models
 1. Models
 =========
 
-Two protocols decide whether the lifter reads the right pixels. The tile buffer
-protocol decides which tile owns each of the two tile buffers, and the
-arbiter decides which sample reads which bank in which cycle. Both are
-checked with explicit-state Murphi models (Rumur). The tile buffer model (``model/murphi/tile_buffers.m``) exchanges
-messages between the load unit, the tile manager, the walker and the
-arbiter. The arbiter pipeline model (``model/murphi/arbiter_pipeline.m``)
-steps the sample queue, the arbiter and the grant register one clock cycle
-at a time, with the stalls and bypasses of section 7 of the specification
-and no others.
+Three protocols decide whether the lifter reads the right pixels with the
+right projection. The tile buffer protocol decides which tile owns each of
+the two tile buffers, the arbiter decides which sample reads which bank in
+which cycle, and the order of tile origins and tile starts decides which
+tile the one fold set serves. All three are checked with explicit-state
+Murphi models (Rumur). The tile buffer model
+(``model/murphi/tile_buffers.m``) exchanges messages between the load unit,
+the tile manager, the walker and the arbiter. The arbiter pipeline model
+(``model/murphi/arbiter_pipeline.m``) steps the sample queue, the arbiter
+and the grant register one clock cycle at a time, with the stalls and
+bypasses of section 7 of the specification and no others. The tile fold
+model (``model/murphi/tile_fold.m``) steps the load unit, the tile manager,
+the tile fold engine and the walker one clock cycle at a time.
 
-Each model runs at the smallest size at which requests collide. Every field
+Each model runs at the smallest size at which requests collide, except the
+tile fold model, which keeps the design's numbers (section 4.3). Every field
 that holds no value is undefined, so that states that differ only in dead
 fields are one state.
 
 The properties are checked as follows.
 
-===========  ============================================  ==============================================
-Property     Tile buffer model                             Arbiter pipeline model
-===========  ============================================  ==============================================
-Ownership    A beat writes only a LOADING buffer that is   No sample of a buffer is issued or requested
-             neither walked nor holds samples in flight.   after its mark. A mark finds its buffer
-             At most one tile is open.                     SAMPLING.
-Data         Every message is one that its receiver        Each bank has at most one address in a cycle,
-             expects. Every tile is walked with the        and no read where a beat writes.
+===========  ============================================  ==============================================  ============================================
+Property     Tile buffer model                             Arbiter pipeline model                          Tile fold model
+===========  ============================================  ==============================================  ============================================
+Ownership    A beat writes only a LOADING buffer that is   No sample of a buffer is issued or requested    The fold set is not written between the
+             neither walked nor holds samples in flight.   after its mark. A mark finds its buffer         accept of a tile's origin and the start of
+             At most one tile is open.                     SAMPLING.                                       that tile. At most one tile awaits its
+                                                                                                           start.
+Data         Every message is one that its receiver        Each bank has at most one address in a cycle,   The walker takes a complete fold set, folded
+             expects. Every tile is walked with the        and no read where a beat writes.                from its own tile's origin packet.
              configuration staged when its tile origin
              was accepted.
-Order        Tiles are walked in the order in which they   Samples are requested in queue order, lane 1
-             were loaded.                                  only with lane 0 and from the same tile.
-Deadlock     No state is stuck. From every state the load  No state is stuck. Head 0 waits at most
-             stream can be accepted again and every        ``TILE_GAP`` cycles in a row.
-             loaded tile can be released.
-Voxel        not modelled                                  Requests of two tiles are at least
+Order        Tiles are walked in the order in which they   Samples are requested in queue order, lane 1    Tiles start in the order in which their
+             were loaded.                                  only with lane 0 and from the same tile.        origins were accepted.
+Deadlock     No state is stuck. From every state the load  No state is stuck. Head 0 waits at most         No state is stuck. From every state the load
+             stream can be accepted again and every        ``TILE_GAP`` cycles in a row.                   stream can be accepted again and every
+             loaded tile can be released.                                                                  loaded tile can be walked and released.
+Voxel        not modelled                                  Requests of two tiles are at least              not modelled
                                                            ``TILE_GAP`` cycles apart.
-===========  ============================================  ==============================================
+===========  ============================================  ==============================================  ============================================
 
 2. Tile Buffer Model
 ====================
@@ -179,10 +185,143 @@ scales with the gap, as runs at gaps of 3 and 4 showed. A liveness property
 that the queue can always drain nearly tripled the run time (252 s against
 90 s) and is replaced by the head-wait bound, which is stronger.
 
-4. Results
+4. Tile Fold Model
+==================
+
+4.1 Cycle
+---------
+
+One fold set serves both tile buffers. The model checks that the walker
+always takes it complete and folded from its own tile's origin, with the
+load unit, the tile manager, the tile fold engine and the walker stepped one
+clock cycle at a time as the RTL does it. One rule step is one cycle, starting
+with the first cycle after reset. In each step the environment chooses the
+beat on the load stream (none, a pixel beat or a tile-origin packet), the
+queue's registered stall, whether the arbiter takes the oldest sample group
+or mark, and for the walker whether a slot keeps a sample, whether a starting
+tile's box is empty and whether the current slot is the last. The step then
+does the following, in this order, all from the registered values at the
+start of the cycle:
+
+#. The load unit decodes the beat accepted in the previous cycle into
+   ``origin_accept``, a beat write or ``tile_close`` on the 512th write.
+#. The tile manager raises ``tile_start`` when the walker's idle flag is set,
+   the stall is low and the buffer to walk is READY. The walker takes the
+   fold set at the end of this cycle, and the checks of section 4.2 are made.
+#. The capture register holds ``origin_accept`` of the previous cycle. It
+   writes the step registers of the fold set with the matrix at the end of
+   the cycle and restarts the engine, which runs 20 FLUSH and then 44 FOLD
+   cycles. The fold set is complete after the last FOLD cycle.
+#. Each buffer takes the first of its events in the tile manager's order:
+   tile origin, 512th beat, tile start, mark taken.
+#. The arbiter takes the oldest sample group or mark if chosen. A mark
+   releases its buffer.
+#. The walker steps IDLE, START, WALK and MARK while the stall is low, and
+   puts its samples and its mark at the end of the channel.
+#. The load unit moves the open tile, the beat count and the load pointer.
+   ``load_ready`` is formed from these next values and from the beat on the
+   pins, should it be the 512th. A beat is accepted when ``load_ready`` was
+   high at the start of the cycle.
+
+Configuration packets other than the tile origin are left out. They neither
+count as beats nor close a tile, so they act on this protocol as an idle
+cycle does. The staging set cannot change between ``origin_accept`` and the
+capture, since the load unit decodes one beat a cycle.
+
+4.2 Checks
+----------
+
+Each accepted tile origin gets a tag, and an abort gives the open tile a new
+one. The engine carries the tag of the packet that it folds. The fold set is
+marked complete with that tag after the last FOLD cycle, and incomplete at
+every capture. The tiles accepted and not yet started are kept in load order.
+The checks are listed below.
+
+=============================================  ==========  ==================================================
+Check                                          Made at     Fails when
+=============================================  ==========  ==================================================
+walker takes an incomplete fold set            tile start  the fold set is not complete
+tile walked with the fold of another tile      tile start  the fold set's tag is not the buffer's
+tile started out of load order                 tile start  the buffer's tile is not the oldest accepted
+fold set written before its tile is taken      capture     a tile other than the capture's own waits
+at most one tile awaits its start              each state  two accepted tiles wait for their start
+fold set held for the next tile to start       each state  the buffer to walk is READY, the engine idle and
+                                                           the fold set incomplete or of another tile
+load stream can progress                       liveness    ``load_ready`` cannot rise again
+every loaded tile is walked and released       liveness    a READY or SAMPLING buffer cannot be released
+=============================================  ==========  ==================================================
+
+"At most one tile awaits its start" is the specification's claim that the
+other buffer's tile starts at the latest in the cycle of ``origin_accept``.
+The fold set allows one cycle more, since the capture writes it one cycle
+after ``origin_accept``. No state may be stuck or lead only back to itself.
+An open tile may stay open in the liveness checks, because the backbone may
+stop sending.
+
+4.3 Size and Reductions
+-----------------------
+
+The model keeps the design's numbers and runs in about a minute, so nothing
+is scaled. They are compared below.
+
+=================  =====  ========================  =================================================
+Item               Model  Design                    Note
+=================  =====  ========================  =================================================
+``TILE_BEATS``     512    512
+``FLUSH_CYCLES``   20     20
+``FOLD_CYCLES``    44     44
+channel items      4      11 stages and 16 entries  a sample group and a mark of each of two tiles
+tags               6      none                      lowest free tag first, so no live tiles share one
+=================  =====  ========================  =================================================
+
+Every reduction below adds behaviour and removes none, so a pass decides the
+RTL for the checks of section 4.2.
+
+* The projection pipeline and the sample queue are one ordered channel of
+  sample groups and marks. The arbiter may take the oldest item in any
+  cycle, so a mark can be taken in the cycle after the walker sends it,
+  where the RTL needs at least 13.
+* The stall may be high in any cycle that starts with a sample group in the
+  channel. In the RTL it needs 15 queue entries. It is low whenever only
+  marks are left, and the ordering argument rests on exactly that.
+* A walk has any number of slots, and each slot may keep a sample or not.
+* A pixel beat accepted with no tile open is dropped at the input register
+  instead of one cycle later.
+
+The fold's margin was measured with longer folds, with the liveness checks
+left out. With 492 FOLD cycles the walker takes an incomplete fold set in the
+first cycle in which the tile is READY. With 491 no error was found in
+16,676,646 states (1,201 s). The design's fold of 44 cycles therefore leaves
+447 cycles to the earliest tile start, which comes 513 cycles after
+``origin_accept``.
+
+4.4 Fault Cases
+---------------
+
+``make model_faults`` runs the model as edited by each sed script below and
+passes only when the checker stops on the named error. The results are listed
+below.
+
+========================  ==========================================  ========================================  ========  ====
+Script                    Edit                                        Error found                               States    Time
+========================  ==========================================  ========================================  ========  ====
+``tile_fold_ready_any``   ``load_ready`` high whenever no tile is     "at most one tile awaits its start",      108,299   7 s
+                          open, whatever the next buffer's state      after cycle 1,043
+``tile_fold_long``        ``FOLD_CYCLES`` of 492                      "walker takes an incomplete fold set",    796,015   38 s
+                                                                      in cycle 515
+========================  ==========================================  ========================================  ========  ====
+
+In the first trace tile 0 starts in buffer 0 in the cycle in which the
+origin of tile 1 is accepted, and the walker stays in WALK. When tile 1 is
+READY, the edited ``load_ready`` lets the origin of tile 2 into buffer 0,
+which is still SAMPLING, and tile 1 cannot start. With the invariant left
+out, the same edit stops one cycle later on "fold set written before its tile
+is taken" (90,126 states, 6 s).
+
+5. Results
 ==========
 
-The committed models pass. Both were generated by Rumur 2025.02.02 with two
+The committed models pass. They were generated by Rumur 2025.02.02 with two
 threads and compiled with ``cc -O2 -mcx16``. The run figures are listed
 below.
 
@@ -191,16 +330,22 @@ Model                 State bits  States      Rules fired  Run time  Result
 ====================  ==========  ==========  ===========  ========  ==============
 ``tile_buffers``      115         559,400     2,833,256    4 s       no error found
 ``arbiter_pipeline``  113         1,165,796   12,430,642   91 s      no error found
+``tile_fold``         88          343,266     11,768,976   67 s      no error found
 ====================  ==========  ==========  ===========  ========  ==============
 
 The state count of the arbiter pipeline model includes the states between a
-cycle and the choice of a revealed pixel.
+cycle and the choice of a revealed pixel. The tile fold model explores its
+states in about 30 s and spends the rest on the liveness checks.
+
+The tile fold model found no fault in the RTL. The fold set is never written
+while a tile waits for it, and a tile's fold is complete 447 cycles before
+the tile can start. Its own checks fail on the fault cases of section 4.4.
 
 No ownership, data, order or deadlock fault was found in the specification
-as decided in section 5. Copies of the models were also checked with one
+as decided in section 6. Copies of the models were also checked with one
 rule read otherwise or left out, to find what each rule protects and to show
 that every check can fail. Each copy failed as follows, and each trace
-became a test in section 6.
+became a test in section 7.
 
 ====================================================  ==========================================  ====
 Rule read otherwise or left out                       Failure                                     Test
@@ -215,7 +360,7 @@ tile gap                                              requests of two tiles 2 cy
 head-wait bound lowered to ``TILE_GAP`` - 1           head 0 waits ``TILE_GAP`` cycles in a row   T7
 ====================================================  ==========================================  ====
 
-5. Decisions
+6. Decisions
 ============
 
 The text below left a choice open or was inexact. The models hold the
@@ -249,16 +394,25 @@ after reset                     source that keeps streaming across a reset of th
 Interface 2.3, beat against a   "The sample waits one cycle" is inexact. Beats of a sample's two
 sample                          columns hold head 0 for two cycles in a row, and together with the
                                 tile gap head 0 waits up to 10 cycles in a row (8 and 2) (T7).
+Specification 14.3, fold time   The 66 cycles count from ``origin_accept``, the cycle in which the
+                                load unit decodes the packet, one cycle after its transfer on the
+                                pins. A tile start 66 cycles after ``origin_accept`` takes the
+                                complete fold set, and the earliest start is 513 cycles after it.
+Specification 14.3, fold set    "The buffer that it opens is EMPTY" holds for a tile origin with no
+order                           tile open. An abort is accepted with its buffer LOADING and restarts
+                                the fold of that buffer's tile. "At the latest in the same cycle"
+                                is the cycle of ``origin_accept``. The capture writes the fold set
+                                one cycle later, so the order has one cycle in hand.
 ==============================  ======================================================================
 
-6. Directed Tests
+7. Directed Tests
 =================
 
 Each test below is written at the design's sizes. A is the cycle of an
 arbiter decision and G = A + 1 its request cycle. Results are compared with
 the reference model in every test.
 
-6.1 T1, Tile Origin After the 512th Beat
+7.1 T1, Tile Origin After the 512th Beat
 ----------------------------------------
 
 Tile 0 (a box of 2,048 voxels, so that it is still walked when the next load
@@ -269,14 +423,14 @@ cycle t, and the tile-origin packet of tile 2 is offered from cycle t + 1.
 released. The tile origin of tile 2 is accepted only after the last request
 of tile 0, and tile 2 is walked after tile 1.
 
-6.2 T2, Two Empty Boxes
+7.2 T2, Two Empty Boxes
 -----------------------
 
 Tiles 0 and 1 have empty boxes (``i_min`` above ``i_max``) and tile 2 has a
 full box, sent back to back. Tiles 0 and 1 give no request, the tile origin
 of tile 2 is accepted, and every result of tile 2 is exact.
 
-6.3 T3, Queue Fill Under the Tile Gap
+7.3 T3, Queue Fill Under the Tile Gap
 -------------------------------------
 
 Tile 0 ends with one kept voxel, decided in cycle A. Tile 1 is READY, and
@@ -286,7 +440,7 @@ the two columns of tile 1's first base pixel enter the arbiter in A + 10 and
 A + 11. The queue fills and the walker stalls. Every kept voxel of tile 1 is
 requested exactly once, in walk order.
 
-6.4 T4, Shared Banks at Different Addresses
+7.4 T4, Shared Banks at Different Addresses
 -------------------------------------------
 
 Two consecutive kept samples have base pixels (0, 0) and (3, 0), with no
@@ -296,7 +450,7 @@ alone in G, and the second alone in G + 1. The test is repeated with base
 pixels (0, 1) and (0, 0), which merge on the odd-row banks (row 1) and
 conflict on the even-row banks (rows 2 and 0), with the same outcome.
 
-6.5 T5, Head 1 Bank Reserved by a Beat
+7.5 T5, Head 1 Bank Reserved by a Beat
 --------------------------------------
 
 Two consecutive kept samples have base pixels (0, 0) and (1, 0), and the
@@ -305,7 +459,7 @@ first sample is requested alone in G. The second needs banks 2 and 6 and is
 requested in G + 1, when the beat of column 3 is in the arbiter. Both beats
 are written.
 
-6.6 T6, One Voxel in Two Tiles
+7.6 T6, One Voxel in Two Tiles
 ------------------------------
 
 Tile 0 keeps exactly one voxel V, and tile 1 (a second camera matrix) keeps
@@ -313,7 +467,7 @@ V as its first sample. Tile 1 is READY when tile 0's mark reaches the
 arbiter. The two requests for V are at least 10 cycles apart, and the voxel
 buffer adds both results.
 
-6.7 T7, Longest Wait at Head 0
+7.7 T7, Longest Wait at Head 0
 ------------------------------
 
 As in T6, with tile 0's voxel decided in cycle A and tile 1's first kept
@@ -322,7 +476,7 @@ of columns 0 and 1 are accepted in A + 9 and A + 10 and enter the arbiter in
 A + 10 and A + 11. Tile 1's first request is in cycle A + 13 exactly, 12
 cycles after tile 0's request, and both beats are written.
 
-6.8 T8, Configuration Packet Inside a Tile
+7.8 T8, Configuration Packet Inside a Tile
 ------------------------------------------
 
 Tile 0 is opened with matrix M0, and a new matrix M1 (all three rows) is
@@ -330,7 +484,7 @@ sent after beat 100 of tile 0, before beat 101. Tile 1 follows with no
 further packet. Tile 0 is walked with M0 and tile 1 with M1, and both are
 exact.
 
-7. Limits
+8. Limits
 =========
 
 The tile buffer model leaves out every data value and treats the
@@ -349,7 +503,17 @@ walker and projection are one source of slots with no latency. The voxel
 check uses tile identity in place of voxel identity. The tile gap is 3, not
 10, and no liveness property is run.
 
-8. Running
+The tile fold model leaves out the values of the fold set and the staging
+set, the configuration packets other than the tile origin, and reset. The
+projection, the queue and the stall are reduced as in section 4.3, and the
+walk is any sequence of slots. A reset in mid-fold is therefore not checked.
+The RTL was read for it: a tile origin transferred in the cycle in which
+``rst_n`` falls is decoded in the first reset cycle, and if ``rst_n`` is low
+for that one cycle only, the capture register, which has no reset, starts a
+fold that no buffer owns. The next tile origin restarts the engine before its
+tile can be READY.
+
+9. Running
 ==========
 
 ``make model`` (``mk/model.mk``) checks that ``rumur`` (Debian package
@@ -357,5 +521,7 @@ check uses tile identity in place of voxel identity. The tile gap is 3, not
 ``rumur --threads 2``, compiles it with ``cc -std=c11 -O2 -mcx16`` and runs
 it. The C, the programs and the logs are written to ``build/model/``. A run
 that finds an error, a deadlock or a liveness violation fails and prints
-the end of its trace. The thread count is set by ``MODEL_THREADS``. The
-models run outside CI.
+the end of its trace. The thread count is set by ``MODEL_THREADS`` and the
+folder by ``MODEL_DIR``, which may be absolute. ``make model_faults`` runs
+the fault cases of section 4.4 in ``MODEL_DIR/fault`` and fails if a case
+ends with "No error found" or on another error. The models run outside CI.

@@ -663,10 +663,11 @@ projection. It starts when a tile-origin packet is accepted, takes the origin
 from the packet and the rest of the staging set in the next cycle, before a
 later packet can change it, and its fold set holds the walker's step constants
 and start sums within 66 cycles of the packet (20 cycles to clear the engine,
-then 44 to fold). An abort restarts it. The tile is READY no earlier than 512 beats later,
+then 44 to fold), counted from ``origin_accept``, one cycle after the packet
+on the pins. An abort restarts it. The tile is READY no earlier than 512 beats later,
 so the fold is always complete when the walker starts it. One fold set serves
 both buffers. A tile-origin packet is accepted only when the buffer that it
-opens is EMPTY, and by then the walker has started any tile of the other
+opens is EMPTY (an abort excepted, whose buffer is still LOADING), and by then the walker has started any tile of the other
 buffer, at the latest in the same cycle, so the fold set is never overwritten
 before it is taken. The sums are exact wherever the keep rule can pass, since
 ``0 < p[2] < 2^24`` bounds ``q_x`` and ``q_y`` to 43 bits and the bin
@@ -688,7 +689,10 @@ and the broadcast take everything from that register.
 
 The tile-buffer messages and the arbiter pipeline were model-checked in Murphi
 before the arbiter RTL was trusted (``make model``, described in
-``doc/models.rst``). The models found no ownership, data, order or deadlock
+``doc/models.rst``). The ordering argument of section 14.3 for the one fold
+set is checked by a third model, cycle by cycle at the design's numbers (512
+beats, 20 and 44 fold cycles); it found no fault, and the fold has 447 cycles
+in hand before the earliest tile start. The models found no ownership, data, order or deadlock
 fault once the following readings were fixed, and each is now part of this
 specification or the interface specification.
 

@@ -79,8 +79,12 @@ RTL change names its reason in the commit message.
 ## What is closed and what is open
 
 Closed:
-- Specification, interface, design review record, reference model and the two
-  Murphi models, whose decisions are in the specification.
+- Specification, interface, design review record, reference model and the
+  three Murphi models, whose decisions are in the specification. The third
+  checks cycle by cycle, at the design's numbers, the ordering argument by
+  which one fold set serves both tile buffers (specification section 14.3):
+  no fault, 343,266 states in 67 s, and its two fault cases are found
+  (`runs/model_tile_fold_1.rst`).
 - The RTL of both levels and the self-checking bench, with every review finding
   and protocol counterexample as a directed case; coverage and mutants run in
   CI; RTL freeze.
@@ -172,8 +176,11 @@ Open:
   outside sign-off's bench.
 - The top's own logic is more than twice the plan's 17,000 cells, although
   within the size bar of sign-off.
-- The tile fold keeps one fold set for both buffers. Its safety rests on an
-  ordering argument (specification section 14.3) that no model checks.
+- The tile fold model does not cover reset: read from the RTL, a one-cycle
+  pulse of `rst_n` just after a tile origin on the pins starts a fold that
+  no buffer owns, since the capture register has no reset. The next origin
+  restarts the engine before any tile can take it; no model or bench case
+  checks this (`runs/model_tile_fold_1.rst`).
 - Reproducibility: `make signoff` ran at `4f1b1b8` on the build folder of
   earlier runs, so the stages before both ECO stages came from the builds
   of `b878e66`, whose content stamps matched. A build from a clean
@@ -193,7 +200,7 @@ Murphi models need Debian's `rumur` package.
 | `make signoff` | both levels from a clean checkout to GDS and views, a whole `signoff run` of each, and the project's own checks |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) under `build/LEVEL/views/` |
 | `make own-checks` | scan shift, four-state, Vt mix, functional drivers across the top's clock tree, floorplan, bump feed points and flat timing on the routed databases |
-| `make model` | the two Murphi protocol models (outside CI) |
+| `make model` | the three Murphi protocol models (outside CI); `make model_faults` runs the tile fold model's two fault cases, which must fail |
 | `make place-ocl_sampler`, `make final-ocl_lifter` and so on | the flow by stage, one database a stage under `build/` |
 | `make picture` | `doc/layout.png` from the routed top |
 | `python3 model/ocl_model.py --help` | the reference model, workload and rate model |
