@@ -44,6 +44,7 @@ top_signoff_4          signoff      +34.5     0        -0.5    0         52   54
 top_eco_1              eco          +34.5     0        +1.0    0         n/a  540 x 135 um, 44,143 cells
 top_signoff_5          signoff      +34.5     0        +1.0    0         52   540 x 135 um, 44,143 cells
 clean_build_1          signoff      +34.5     0        +1.0    0         52   540 x 135 um, 44,143 cells
+top_grt_3              grt          +4.3      0        +9.4    0         n/a  540 x 135 um, 44,979 cells
 =====================  ===========  ========  =======  ======  ========  ===  =====================
 
 The top (``ocl_lifter``) was first synthesized with the partitions as black
@@ -107,3 +108,6 @@ folder, whose stages and sign-off figures repeat those of ``top_route_6``,
 ``top_eco_1`` and ``top_signoff_5`` (``clean_build_1.rst``).
 The run of the tile fold model, outside the flow, is recorded in
 ``model_tile_fold_1.rst``.
+``top_grt_3`` gives the top rows beside the partitions' long edges for
+the buffers of the ports wired to partition pins, judged at global route
+(``top_grt_3.rst``).
