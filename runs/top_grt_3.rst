@@ -33,7 +33,9 @@ partitions' edge rather than the core's.
 The run was made in a folder of its own on the partition views of the
 clean build of commit ``6ed90cc`` (byte for byte those of
 ``sampler_route_5``), with the top's stages on four threads, beside that
-build's detailed route of the unchanged top. It went to global route only.
+build's detailed route of the unchanged top, and again by ``make`` with the
+committed files on twelve threads, which gave the same figures at every
+stage.
 
 2. Result
 =========
@@ -69,10 +71,52 @@ exceptions, constrained, sdc), and ``scripts/check_floorplan.tcl`` passed
 once its check of straight partition pins followed a port through its
 buffer.
 
-3. Open
+3. Detailed Route
+=================
+
+The global route was routed in detail by ``make route-ocl_lifter`` (twelve
+threads, beside the sign-off runs of the clean build). The router ended at
+185 markers after its twelve passes, where the unchanged top reached none
+after seven:
+
+.. code-block:: text
+
+   14,667  1,874  1,108  197  195  ...  190  188  186  185
+
+Every marker lies in the strips of the new rows: 99 below the partitions
+and 83 above them on M5, and three on M4 and M6. They are M5 spacing, short
+and end-of-line markers between VSS and the port nets (``res_data`` at the
+south edge, ``load_data`` at the north edge), within 0.4 um of the die
+edge:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: net:res_data[415] net:VSS
+     bbox = (385.2960, 0.2270) - (385.3200, 0.2590) on Layer M5
+   violation type: Metal Spacing
+     srcs: net:VSS net:load_data[502]
+     bbox = (339.3120, 134.7410) - (339.3360, 134.7730) on Layer M5
+
+The core's outer rows have a VSS rail on the core edge itself (0.27 and
+134.73 um), so the M5 stubs that join it end within 0.07 um of the M5 port
+pins on the die edge, and a port wire that leaves its pin beside a stub has
+no room to turn. The next attempt keeps the core one row further from the
+die edge (0.54 and 134.46 um) and gives the partitions' long edges a row
+halo of 0.54 um, so that four rows remain below the partitions and two
+above them, with the stubs 0.35 um from the pins. The halo is set by the
+tap step of ``flow/floorplan.tcl``, which the partition shares, so that
+change restamps the partition's stages from floorplan.
+
+4. Open
 =======
 
-The change was not routed in detail, extracted or signed off. The rows'
+Because of these markers, the floorplan, grid and configuration changes of
+``1bbcd58`` were taken back out of the flow, so that ``make signoff``
+builds the signed-off top again. ``scripts/check_floorplan.tcl`` keeps the
+check that follows a port through its buffer, which passes on both tops.
+
+The change was not extracted or signed off. The rows'
 supply was checked by the grid stage's connectivity check only, not for
 drop. The partitions' port budgets were not timed flat with the buffers in
 place; they add about a buffer's delay to every feature input and result

@@ -14,7 +14,8 @@ channels in eight feature banks.
 
 The picture shows the routed top after its ECO (`top_eco_1`, files of commit
 `4f1b1b8`, drawn by `make picture` from its final database; the ECO swapped
-five cells in place, so the picture equals that of `top_route_6`): the
+five cells in place, so the picture equals that of `top_route_6`, and the
+clean build of `6ed90cc` drew it again byte for byte): the
 four partitions (brown), the eight depth banks in four facing pairs along the
 north edge (grey) and the top's cells in the centre and the channels (blue).
 
@@ -32,7 +33,15 @@ swapping five cells to their LVT or SLVT twins, with no new wire
 under `signoff/pending`: a buffer at each of the 800 ports that join a
 partition pin straight, and one deck rule that the command cannot judge
 here (`tool:`). Flat timing across both levels meets every port budget
-(`runs/flat_timing_4.rst`).
+(`runs/flat_timing_4.rst`). `make signoff` from an empty build folder at
+`6ed90cc` rebuilt both levels and gave the same databases, figures and
+verdicts (`runs/clean_build_1.rst`).
+
+A floorplan that gives the top rows beside the partitions' long edges for
+the buffers of those 800 ports was built to detailed route
+(`runs/top_grt_3.rst`, commit `1bbcd58`) and taken back out of the flow,
+because it left 185 router markers at the die edge; the head of `main`
+builds the signed-off top.
 
 ## Targets and results
 
@@ -42,7 +51,9 @@ partition's figures come from run `sampler_route_5` (files of commit
 `b878e66`, signed off again in `make signoff` at `4f1b1b8`), the top's from
 the rebuilt top `top_route_6` (files of `b878e66`, routed) after its ECO
 `top_eco_1` (files of `4f1b1b8`) and its sign-off run `top_signoff_5`,
-unless the last column names another.
+unless the last column names another. `make signoff` from an empty build
+folder at `6ed90cc` (`clean_build_1`) gave every figure of both sign-off
+runs again.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -125,6 +136,14 @@ Closed:
 - The top's hand-off views (`make views-ocl_lifter`: GDS, LEF, Liberty at
   SS, TT and FF, netlist, SPEF, SDC of both modes) were written from this
   top, one session a corner; they were not read by a consumer.
+- Reproducibility (`runs/clean_build_1.rst`): `make signoff` at `6ed90cc`
+  from an empty build folder on a new machine rebuilt both levels in 4 h 10
+  min. The partition's ECO database has the checksum of the earlier build,
+  the top's stages, router passes and ECO swaps repeat `top_route_6` and
+  `top_eco_1`, and both sign-off runs give the verdicts and figures of
+  `top_signoff_5`, their `record` checks passing. The finish stage now reads
+  the parasitics before the constraints, as sign-off does, and its report
+  reads the top's hold as +1.0 ps (it read -0.0 ps).
 - The project's own checks (`make own-checks`), each seen to fail once on a
   bad input (`runs/checks.rst`), all passed in `make signoff` at
   `4f1b1b8`: scan shift (partition 4 chains, longest 449 flops; top 24
@@ -139,9 +158,15 @@ Open:
   join a partition pin straight (the `load_data` slices of the partitions'
   feature inputs, `res_data` and scan); the first cell behind each is the
   partition's own port buffer, and the top has no rows there: the
-  partitions fill 131 of the strip's 135 um height. Rows for these buffers
-  need a band between each partition and the die edge, a new floorplan of
-  the top.
+  partitions fill 131 of the strip's 135 um height. A floorplan with three
+  rows below the partitions and one above them, joined to the grid by M6
+  straps, buffered all 800 ports and reached global route with 0 overflow,
+  setup +4.3 ps and hold +9.4 ps, but its detailed route ended at 185
+  markers, all M5 between VSS stubs and port wires within 0.4 um of the die
+  edge (`runs/top_grt_3.rst`, commit `1bbcd58`). It was taken back out of
+  the flow. The next attempt keeps the core one row further from the die
+  edge and gives the partitions' long edges a row halo of 0.54 um (a
+  change to the tap step that the partition shares).
 - The deck's M4.W.3 fires 52 times on the partition's own M4 pads (216 x 96
   nm) under the via4 arrays that join its feature banks to its M5 straps. In
   the partition's own run the banks are taken as their LEF pins and the pads
@@ -165,10 +190,6 @@ Open:
   needed. Its route is a pass over the whole die (about 7 min on the
   partition, 20 to 50 min a pass on the top), and its restart on a pin
   without access point (`DRT-1231`) has not been tried in practice.
-- The finish stage reads the constraints before its extraction, so its
-  report chooses the port budgets' reference register on estimated wires
-  and gave hold -0.0 ps for this top, where the ECO stage and sign-off,
-  which read them after the parasitics, give +1.0 ps.
 - 110 repair buffers that fed only scan inputs before the top's chains were
   stitched again drive nothing: deleting them made the next repair crash.
 - Six mutants of the partition's own draw survive in sign-off (bank and lane
@@ -181,11 +202,11 @@ Open:
   no buffer owns, since the capture register has no reset. The next origin
   restarts the engine before any tile can take it; no model or bench case
   checks this (`runs/model_tile_fold_1.rst`).
-- Reproducibility: `make signoff` ran at `4f1b1b8` on the build folder of
-  earlier runs, so the stages before both ECO stages came from the builds
-  of `b878e66`, whose content stamps matched. A build from a clean
-  checkout is under way (see below), and no `make signoff` has run from a
-  clean checkout yet.
+- The ECO stage (`flow/eco.tcl`) reads the constraints before the
+  extracted parasitics, as the finish stage did, so the port budgets'
+  reference register is chosen on estimated wires until the top's swap
+  script reads both again after its port skew swaps. Mending it restamps
+  the ECO stage of both levels.
 
 ## Use
 
