@@ -109,5 +109,5 @@ folder, whose stages and sign-off figures repeat those of ``top_route_6``,
 The run of the tile fold model, outside the flow, is recorded in
 ``model_tile_fold_1.rst``.
 ``top_grt_3`` gives the top rows beside the partitions' long edges for
-the buffers of the ports wired to partition pins, judged at global route
-(``top_grt_3.rst``).
+the buffers of the ports wired to partition pins; judged at global route,
+it routed to 185 markers and was taken back out (``top_grt_3.rst``).
