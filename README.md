@@ -178,8 +178,8 @@ Open:
   markers of `top_route_5`, `top_route_6` and `top_eco_1` lie on M4 pins of
   the partitions' banks, where the partition's own run, which passes this
   rule on the same GDS, merges pad and pin. The check does not judge the
-  pad's width. Tried again with signoff 1.6d in `top_signoff_4` and
-  `top_signoff_5`: the same 52.
+  pad's width. Tried again with signoff 1.6d in `top_signoff_4`,
+  `top_signoff_5` and `clean_build_1`: the same 52.
 - The clock balance of the tree stage still aims on the placement's
   estimates and at the mean of late arrivals; on the routed top the port
   branch came out 1.2 ps over the limit and the partitions' leads 22 to 47
