@@ -137,7 +137,7 @@ Closed:
   SS, TT and FF, netlist, SPEF, SDC of both modes) were written from this
   top, one session a corner; they were not read by a consumer.
 - Reproducibility (`runs/clean_build_1.rst`): `make signoff` at `6ed90cc`
-  from an empty build folder on a new machine rebuilt both levels in 4 h 10
+  from an empty build folder on a new machine rebuilt both levels in 4 h 20
   min. The partition's ECO database has the checksum of the earlier build,
   the top's stages, router passes and ECO swaps repeat `top_route_6` and
   `top_eco_1`, and both sign-off runs give the verdicts and figures of
@@ -146,7 +146,7 @@ Closed:
   reads the top's hold as +1.0 ps (it read -0.0 ps).
 - The project's own checks (`make own-checks`), each seen to fail once on a
   bad input (`runs/checks.rst`), all passed in `make signoff` at
-  `4f1b1b8`: scan shift (partition 4 chains, longest 449 flops; top 24
+  `4f1b1b8` and again in `clean_build_1`: scan shift (partition 4 chains, longest 449 flops; top 24
   chains, longest 1,101 flops), four-state (RTL, partition and top
   netlists), Vt mix (10.8% and 12.3% SLVT), the functional driver check
   across the top's tree (79,903 pins), both floorplan checks (partition
