@@ -113,8 +113,10 @@ change restamps the partition's stages from floorplan.
 
 Because of these markers, the floorplan, grid and configuration changes of
 ``1bbcd58`` were taken back out of the flow, so that ``make signoff``
-builds the signed-off top again. ``scripts/check_floorplan.tcl`` keeps the
-check that follows a port through its buffer, which passes on both tops.
+builds the signed-off top again. The floorplan check's walk through a port
+buffer went out with them, since no port of that top has one; it stands in
+``1bbcd58`` and should use ``is_buffer`` of
+``scripts/functional_drivers.tcl`` when it returns.
 
 The change was not extracted or signed off. The rows'
 supply was checked by the grid stage's connectivity check only, not for
