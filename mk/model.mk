@@ -13,6 +13,7 @@ MODEL_LOGS     := $(MODEL_NAMES:%=$(MODEL_DIR)/%.log)
 
 MODEL_FAULTS   := tile_fold_ready_any tile_fold_long
 MODEL_FAULT_DIR = $(MODEL_DIR)/fault
+MODEL_FAULT_PROGRAMS = $(MODEL_FAULTS:%=$(MODEL_FAULT_DIR)/%)
 
 .PHONY: model model_faults model_tools
 
@@ -36,7 +37,7 @@ $(MODEL_CHECKERS): $(MODEL_DIR)/%.c: model/murphi/%.m | model_tools
 	mkdir -p $(MODEL_DIR)
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
-$(MODEL_PROGRAMS): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
+$(MODEL_PROGRAMS) $(MODEL_FAULT_PROGRAMS): %: %.c
 	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
 # ----------------------------------------------------------------------------
@@ -64,9 +65,6 @@ $(MODEL_FAULT_DIR)/$(1).m: tests/cases/$(1).sed model/murphi/$(2).m
 
 $(MODEL_FAULT_DIR)/$(1).c: $(MODEL_FAULT_DIR)/$(1).m | model_tools
 	rumur --threads $(MODEL_THREADS) --output $$@ $$<
-
-$(MODEL_FAULT_DIR)/$(1): $(MODEL_FAULT_DIR)/$(1).c
-	cc -std=c11 -O2 -mcx16 -o $$@ $$< -lpthread
 
 $(MODEL_FAULT_DIR)/$(1).log: $(MODEL_FAULT_DIR)/$(1) model_tools
 	! $$(abspath $$<) > $$@ 2>&1 || { tail -n 20 $$@; echo "model: $(1) found no error" >&2; exit 1; }
