@@ -20,7 +20,8 @@ handoff_sdc_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 # ----------------------------------------------------------------------------
 # The project's constraints take the port budgets' reference register from
 # the sign-off procedures. Each file here has that register written in,
-# chosen in a session of one corner on the final database and parasitics.
+# chosen in a session of one corner on the final database and parasitics,
+# with the constraints' case analysis applied after they are read.
 HANDOFF_SDC_INPUTS_ocl_sampler :=
 HANDOFF_SDC_INPUTS_ocl_lifter  := $(SAMPLER_VIEWS)
 
@@ -29,7 +30,7 @@ define handoff_sdc_rules
 HANDOFF_SDC_$(1) := $(addprefix build/$(1)/sdc/,$(call handoff_sdc_names,$(1)))
 
 build/$(1)/stamps/sdc: build/$(1)/final/final.odb build/$(1)/final/final.spef $(HANDOFF_SDC_INPUTS_$(1)) \
-    scripts/handoff_sdc.tcl constraints/$(1)/func.sdc constraints/$(1)/shift.sdc /opt/signoff/sdc.tcl \
+    scripts/handoff_sdc.tcl scripts/case_after_read.tcl constraints/$(1)/func.sdc constraints/$(1)/shift.sdc /opt/signoff/sdc.tcl \
     flow/$(1)/config.tcl $(FLOW_COMMON) flow-force
 	$$(stamp)
 
@@ -87,10 +88,10 @@ handoff: $(HANDOFF_DIR)/MANIFEST
 # Checks
 # ----------------------------------------------------------------------------
 # check-handoff-files compares the folder with the sign-off runs, the
-# budget record and the interface specification. check-handoff-sdc times
-# every port with the project's and the handed-off constraints in sessions
-# of one corner, and check-handoff-timing times the top from the handed-off
-# views alone against the top's sign-off reports. The lists below can be
+# budget record and the interface specification. check-handoff-sdc compares
+# each handed-off SDC with the constraints as the signed-off session read
+# them, and check-handoff-timing times the top from the handed-off views
+# alone against the top's sign-off reports. The lists below can be
 # narrowed on the command line for a case, never for the hand-off itself.
 HANDOFF_CHECK_DIR     ?= build/handoff_check
 HANDOFF_CHECK_LEVELS  ?= $(HANDOFF_LEVELS)
@@ -119,12 +120,7 @@ check-handoff-files:
 	  --budget-record $(HANDOFF_BUDGET_RECORD) --interface $(HANDOFF_INTERFACE)
 
 check-handoff-sdc:
-	@mkdir -p $(HANDOFF_CHECK_DIR)/ports
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) \
-	  $(foreach case,$(HANDOFF_CASES),handoff-ports-project-$(case) handoff-ports-handoff-$(case)) || status=1; \
-	$(HANDOFF_PYTHON) scripts/check_handoff.py sdc --reports $(HANDOFF_CHECK_DIR)/ports $(HANDOFF_CASES) || status=1; \
-	exit $$status
+	$(HANDOFF_PYTHON) scripts/check_handoff.py sdc --handoff $(HANDOFF_DIR) $(HANDOFF_CASES)
 
 check-handoff-timing:
 	@mkdir -p $(HANDOFF_CHECK_DIR)/timing
@@ -137,30 +133,6 @@ check-handoff-timing:
 # ----------------------------------------------------------------------------
 # Sessions of the checks
 # ----------------------------------------------------------------------------
-# Level, mode, corner
-define handoff_port_sessions
-
-.PHONY: handoff-ports-project-$(1)_$(2)_$(3) handoff-ports-handoff-$(1)_$(2)_$(3)
-
-handoff-ports-project-$(1)_$(2)_$(3):
-	@rm -f $(HANDOFF_CHECK_DIR)/ports/$(1)_$(2)_$(3).project
-	FLOW_CORNER=$(3) PORT_SDC=constraints/$(1)/$(2).sdc PORT_REPORT=$(HANDOFF_CHECK_DIR)/ports/$(1)_$(2)_$(3).project \
-	  FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) timeout $(HANDOFF_TIMEOUT) $(OPENROAD) scripts/port_constraints.tcl \
-	  > $(HANDOFF_CHECK_DIR)/ports/$(1)_$(2)_$(3).project.log 2>&1 \
-	  || { tail -5 $(HANDOFF_CHECK_DIR)/ports/$(1)_$(2)_$(3).project.log; exit 1; }
-
-handoff-ports-handoff-$(1)_$(2)_$(3):
-	@rm -f $(HANDOFF_CHECK_DIR)/ports/$(1)_$(2)_$(3).handoff
-	FLOW_CORNER=$(3) PORT_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc PORT_REPORT=$(HANDOFF_CHECK_DIR)/ports/$(1)_$(2)_$(3).handoff \
-	  FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) timeout $(HANDOFF_TIMEOUT) $(OPENROAD) scripts/port_constraints.tcl \
-	  > $(HANDOFF_CHECK_DIR)/ports/$(1)_$(2)_$(3).handoff.log 2>&1 \
-	  || { tail -5 $(HANDOFF_CHECK_DIR)/ports/$(1)_$(2)_$(3).handoff.log; exit 1; }
-
-endef
-
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_port_sessions,$(level),$(mode),$(corner))))))
-
 # Each session is a plain OpenSTA run on the handed-off files.
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-timing-$(mode)_$(corner))): handoff-timing-%:
 	@rm -f $(HANDOFF_CHECK_DIR)/timing/$*.txt

@@ -494,40 +494,63 @@ def run_files(options):
 
 
 # ============================================================================
-# Port constraints
+# Constraints against the signed-off session
 # ============================================================================
+# Sign-off writes the constraints as its session read them to
+# timing/MODE/CORNER/effective.sdc, in ns and fF. Each handed-off file, in ps
+# and fF, must hold the same commands with the same objects and values:
+# the reference register of the port budgets among them.
 
-def read_report(check, path, lines_wanted=None):
+TIME_COMMANDS = {"create_clock", "set_clock_uncertainty", "set_input_delay", "set_output_delay",
+                 "set_driving_cell", "set_clock_latency", "set_max_delay", "set_min_delay"}
+NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+
+
+def sdc_commands(check, path, time_scale):
+    """Commands of a written SDC file, numbers in ps and fF, as a sorted list"""
     if not path.is_file():
         check.fault(f"{path} is missing")
         return None
-    lines = path.read_text().splitlines()
-    if len(lines) < 3 or not lines[0].startswith("Port constraints of ") or lines[-1] != "end" \
-            or not re.fullmatch(r"ports \d+", lines[1]):
-        check.fault(f"{path} is incomplete")
+    commands = []
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#") or line.split()[0] in {"current_design", "set_units"}:
+            continue
+        words = line.split(" ")
+        scale = time_scale if words[0] in TIME_COMMANDS else 1.0
+        # Numbers stand alone as words; names hold theirs inside braces.
+        words = [f"{float(word) * scale:.3f}" if NUMBER.fullmatch(word) else word for word in words]
+        commands.append(" ".join(words))
+    if not commands:
+        check.fault(f"{path} holds no command")
         return None
-    return lines[1:-1]
+    return sorted(commands)
 
 
 def run_sdc(options):
     check = Check("sdc")
     compared = 0
     for case in options.cases:
-        project = read_report(check, options.reports / f"{case}.project")
-        handoff = read_report(check, options.reports / f"{case}.handoff")
-        if project is None or handoff is None:
+        level, mode, corner = case.rsplit("_", 2)
+        signed = sdc_commands(check, options.signoff / level / "timing" / mode / corner.upper() / "effective.sdc", 1000.0)
+        handed = sdc_commands(check, options.handoff / level / f"{case}.sdc", 1.0)
+        if signed is None or handed is None:
             continue
-        differences = [(a, b) for a, b in zip(project, handoff) if a != b]
-        if len(project) != len(handoff):
-            check.fault(f"{case}: {len(project)} lines with the project's constraints, {len(handoff)} with the hand-off's")
-        for before, after in differences[:5]:
-            check.fault(f"{case}: project '{before}', hand-off '{after}'")
-        if len(differences) > 5:
-            check.fault(f"{case}: {len(differences) - 5} more differences")
-        if not differences and len(project) == len(handoff):
-            check.note(f"{case}: {project[0]}, {len(project) - 1} timing lines equal")
         compared += 1
-    check.finish(f"{compared} sessions of each kind compared")
+        only_signed = sorted(set(signed) - set(handed))
+        only_handed = sorted(set(handed) - set(signed))
+        if len(signed) != len(handed):
+            check.fault(f"{case}: {len(signed)} commands in the signed-off session, {len(handed)} in the hand-off")
+        for line in only_signed[:3]:
+            check.fault(f"{case}: signed-off '{line}' is not in the hand-off")
+        for line in only_handed[:3]:
+            check.fault(f"{case}: hand-off '{line}' is not in the signed-off session")
+        if len(only_signed) + len(only_handed) > 6:
+            check.fault(f"{case}: {len(only_signed) + len(only_handed) - 6} more differing commands")
+        if not only_signed and not only_handed and len(signed) == len(handed):
+            references = sorted(set(re.findall(r"-reference_pin \[get_pins \{([^}]+)\}\]", " ".join(handed))))
+            check.note(f"{case}: {len(handed)} commands equal, reference {', '.join(references) or 'none'}")
+    check.finish(f"{compared} files equal to the signed-off sessions' constraints")
 
 
 # ============================================================================
@@ -585,7 +608,8 @@ files.add_argument("--budget-record", type=Path, required=True)
 files.add_argument("--interface", type=Path, required=True)
 
 sdc = parts.add_parser("sdc")
-sdc.add_argument("--reports", type=Path, required=True)
+sdc.add_argument("--handoff", type=Path, required=True)
+sdc.add_argument("--signoff", type=Path, default=SIGNOFF_DIR)
 sdc.add_argument("cases", nargs="+")
 
 timing = parts.add_parser("timing")

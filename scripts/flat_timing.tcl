@@ -213,18 +213,26 @@ if {$counted} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# A constraint that matches nothing stops the run, as in the flow.
+# A constraint that matches nothing stops the run, as in the flow. The case
+# analysis is applied after the reading (scripts/case_after_read.tcl), so that
+# the port budgets' reference register is chosen with the registers behind the
+# clock gates clocked, as in the sign-off session.
+source scripts/case_after_read.tcl
 set ::clock_tree_built 1
 sta::redirect_string_begin
-set status [catch {read_sdc $top_sdc} message]
+set status [catch {read_with_case_after {read_sdc $top_sdc}} cases]
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
 if {$status} {
-  fail "$top_sdc: $message"
+  fail "$top_sdc: $cases"
 }
 set unmatched [regexp -all -line {^Warning \d+: .*(not found|no valid objects)} $messages]
 if {$unmatched} {
   fail "$unmatched constraints of $top_sdc match nothing"
+}
+
+foreach case $cases {
+  set_case_analysis {*}$case
 }
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in

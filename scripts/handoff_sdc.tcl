@@ -18,15 +18,20 @@ read_spef $out_dir/final/final.spef
 # Project constraints, read as sign-off reads them
 # The port budgets' reference register is chosen when the constraints are
 # read, so the parasitics are in place before them and read again after.
+# Their case analysis is applied after the reading (scripts/case_after_read.tcl),
+# so that the clock reaches the registers behind the clock gates in shift, as
+# in the sign-off session; the reference and its arrival are measured so.
+source scripts/case_after_read.tcl
 set ::clock_tree_built 1
-read_constraints constraints/$design/$mode.sdc
+set cases [read_with_case_after {read_constraints constraints/$design/$mode.sdc}]
 read_spef $out_dir/final/final.spef
-
-write_sdc -no_timestamp $output.body
 
 # ----------------------------------------------------------------------------
 # Reference register
 # ----------------------------------------------------------------------------
+# The constraints are written once without their case analysis to find the
+# register, and again with it for the file.
+write_sdc -no_timestamp $output.body
 set handle [open $output.body]
 set body [read $handle]
 close $handle
@@ -65,6 +70,14 @@ set early [tcl::mathfunc::min {*}$arrival(min)]
 set late  [tcl::mathfunc::max {*}$arrival(max)]
 set mean  [mean_clock_arrival clk]
 
+foreach case $cases {
+  set_case_analysis {*}$case
+}
+write_sdc -no_timestamp $output.body
+set handle [open $output.body]
+set body [read $handle]
+close $handle
+
 # ----------------------------------------------------------------------------
 # Stand-alone file
 # ----------------------------------------------------------------------------
@@ -78,6 +91,13 @@ puts $handle "#"
 puts $handle "# Every port budget counts from the clock arrival at $reference,"
 puts $handle [format "# the register nearest the registers' mean arrival (%.1f ps) at this corner:" $mean]
 puts $handle [format "# early %.1f ps, late %.1f ps. The clock is propagated from the clk port." $early $late]
+if {$mode eq "shift"} {
+  puts $handle "#"
+  puts $handle "# scan_en is held at 1 below. With the kit's views OpenSTA passes no rising"
+  puts $handle "# edge through a clock gate whose SE is held at 1, and leaves the registers"
+  puts $handle "# behind the gates untimed: doc/integration.rst, section 11, gives the"
+  puts $handle "# session that gave the signed-off figures."
+}
 puts $handle ""
 puts $handle "set_units -time ps -capacitance fF"
 puts -nonewline $handle $body

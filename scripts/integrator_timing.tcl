@@ -61,6 +61,15 @@ if {[regexp -line {^Warning.*(not found|no valid objects|does not match)} $messa
   fail "$constraints: $line"
 }
 
+# With the kit's views OpenSTA passes no rising edge through a clock gate
+# whose SE is held at 1, so in shift scan_en is left free and the clock
+# reaches the registers behind the gates, as in the sign-off session. The
+# functional paths into the scan flops are then timed too, as sign-off times
+# them in shift.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------------
 # Worst slack
 # ----------------------------------------------------------------------------
