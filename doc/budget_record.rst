@@ -220,18 +220,20 @@ final figures are those of section 7.
 7. Final Flat Timing, Clean Build
 =================================
 
-The final section comes from ``clean_build_2`` (``runs/clean_build_2.rst``):
-``make signoff`` at ``5cbdc3a`` from an empty build folder, whose partition
-ends in SIGNOFF PASS. Its top has rows for the port buffers beside the
-partitions, and its tree and ECO count each partition's lead from the
-partition's mean register arrival, the reference of these budgets. The ECO
-left the partitions 38.9, 49.3, 48.4 and 33.4 ps ahead of the top's mean at
-SS by its own measure; flat timing read 31.3, 43.5, 42.8 and 29.6 ps. The
-flat timing inside that ``make signoff`` (generated table
-``runs/flat_timing_6.rst``) read both levels routed and extracted, every net
-annotated. Each cell gives the latest arrival at SS (first line) and the
-earliest at FF (second line) in ``func``, and for the scan ports in
-``shift`` as well, in ps from the instance's mean clock arrival.
+The final section comes from ``clean_build_3`` (``runs/clean_build_3.rst``):
+``make signoff`` at ``3a92897`` from an empty build folder, whose partition
+and top both end in SIGNOFF PASS. Its top has rows for the port buffers
+beside the partitions, and its tree and ECO count each partition's lead
+from the partition's mean register arrival, the reference of these budgets.
+The ECO left the partitions 38.9, 49.3, 48.4 and 33.4 ps ahead of the top's
+mean at SS by its own measure; flat timing read 31.3, 43.5, 42.8 and 29.6 ps.
+Flat timing (``make flat-timing`` at ``c835d0a`` on that build, generated
+table ``runs/flat_timing_7.rst``) read both levels routed and extracted,
+every net annotated, with the top's constraints read as in sign-off, their
+case analysis applied after them. Each cell gives the latest arrival at SS
+(first line) and the earliest at FF (second line) in ``func``, and for the
+scan ports in ``shift`` as well, in ps from the instance's mean clock
+arrival.
 
 =====================  ===========  ==========  ==========  ==========  ==========  ============
 Port group             Budget       u_sampler0  u_sampler1  u_sampler2  u_sampler3  State
@@ -248,10 +250,10 @@ Port group             Budget       u_sampler0  u_sampler1  u_sampler2  u_sample
                                     -7.4        11.3        12.6        -8.6        met
 ``scan_out*`` (func)   -5 / 420     360.2       366.2       353.7       361.0       met
                                     41.0        29.2        27.8        42.5        met
-``scan_in*`` (shift)   -10 / 2700   2582.5      2601.4      2617.8      2589.0      met
-                                    -4.0        14.6        15.9        -5.2        met
-``scan_out*`` (shift)  -5 / 2600    2499.3      2505.3      2492.8      2500.1      met
-                                    37.6        25.9        24.5        39.1        met
+``scan_in*`` (shift)   -10 / 2700   2586.6      2605.5      2621.9      2593.1      met
+                                    -7.4        11.3        12.6        -8.6        met
+``scan_out*`` (shift)  -5 / 2600    2495.2      2501.2      2488.7      2496.0      met
+                                    41.0        29.2        27.8        42.5        met
 =====================  ===========  ==========  ==========  ==========  ==========  ============
 
 Every port group is inside its budget in all four instances. Flat setup
@@ -259,6 +261,11 @@ slack is +30.8 ps at SS and flat hold slack +2.7 ps at FF, in both modes.
 The smallest margins are ``scan_in*`` hold in ``u_sampler3`` (1.4 ps) and
 in ``u_sampler0`` (2.6 ps), feature setup in ``u_sampler1`` and
 ``u_sampler2`` (2.3 and 2.5 ps) and ``rst_n`` setup in ``u_sampler0``
-(2.6 ps). The budgets are those of the one rebudget (section 3), unchanged.
-The budget record is closed on this run; every figure rests on the
+(2.6 ps); in ``shift`` they are the same. The budgets are those of the one
+rebudget (section 3), unchanged. The flat timing inside ``make signoff`` at
+``3a92897`` read the top's ``shift`` constraints with ``scan_en`` held while
+their reference register was chosen (``runs/handoff_3.rst``, section 1):
+its ``shift`` figures, equal to those of ``runs/flat_timing_6.rst``, came
+out up to 4.1 ps more favourable, and every group was inside its budget
+there too. The budget record is closed on this run; every figure rests on the
 typical-only SRAM views and is an estimate.

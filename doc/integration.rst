@@ -159,11 +159,12 @@ The project's constraints find the reference register through the
 sign-off command's procedures when they are read. The handed-off SDC files
 name it instead, one file for each mode and corner, so that they stand
 alone. In each corner's session the register nearest the mean is another
-one, since the branches of the tree scale differently. In ``shift`` the case
-value of ``scan_en`` selects other timing arcs of the clock gates, which
-moves the mean by about 2 ps. The registers found on ``clean_build_2`` (the
-heads of its handed-off SDC files) are listed below, with their early and
-late clock arrival and the registers' mean.
+one, since the branches of the tree scale differently. Both modes share the
+register of each corner: the clock reaches every register in ``shift`` as in
+``func`` (section 11.1 says why a plain session needs care there). The
+registers of the signed-off build (the heads of its handed-off SDC files, equal
+to those of the sign-off sessions) are listed below, with their early and late
+clock arrival and the registers' mean.
 
 ===========  =====  ======  =====================================================  ===============  ========
 Level        Mode   Corner  Reference register                                     Early / late     Mean
@@ -171,20 +172,20 @@ Level        Mode   Corner  Reference register                                  
 top          func   SS      ``u_arbiter/grant_write_depth[254]_reg``               452.0 / 516.1    484.0
 top          func   TT      ``u_arbiter/grant_write_depth[230]_reg``               334.4 / 380.7    357.6
 top          func   FF      ``u_broadcast/west_bank_address[7]_reg``               265.9 / 303.2    284.5
-top          shift  SS      ``u_load_unit/write_depth[235]_reg``                   452.8 / 517.1    484.9
-top          shift  TT      ``u_load_unit/write_depth[121]_reg``                   336.6 / 382.9    359.8
-top          shift  FF      ``u_sample_queue/head1_address[14]_reg``               268.8 / 306.1    287.4
+top          shift  SS      ``u_arbiter/grant_write_depth[254]_reg``               452.0 / 516.1    484.0
+top          shift  TT      ``u_arbiter/grant_write_depth[230]_reg``               334.4 / 380.7    357.6
+top          shift  FF      ``u_broadcast/west_bank_address[7]_reg``               265.9 / 303.2    284.5
 partition    func   SS      ``g_lane[1].u_lane.g_channel[3].pair1[15]_reg``        230.0 / 269.7    249.8
 partition    func   TT      ``g_lane[1].u_lane.g_channel[1].pair1[16]_reg``        171.0 / 200.2    185.6
 partition    func   FF      ``g_lane[1].u_lane.g_channel[1].product3[7]_reg``      138.4 / 159.8    149.1
-partition    shift  SS      ``feature_delay[43]_reg``                              236.0 / 270.9    253.5
-partition    shift  TT      ``command_address[28]_reg``                            176.4 / 201.7    189.0
-partition    shift  FF      ``command_address[34]_reg``                            142.7 / 163.2    152.9
+partition    shift  SS      ``g_lane[1].u_lane.g_channel[3].pair1[15]_reg``        230.0 / 269.7    249.8
+partition    shift  TT      ``g_lane[1].u_lane.g_channel[1].pair1[16]_reg``        171.0 / 200.2    185.6
+partition    shift  FF      ``g_lane[1].u_lane.g_channel[1].product3[7]_reg``      138.4 / 159.8    149.1
 ===========  =====  ======  =====================================================  ===============  ========
 
-Times are in ps from the edge at ``clk``. In every session of ``make
-check-handoff-sdc`` the handed-off file gave each port exactly the arrival
-and required times of the project's constraints.
+Times are in ps from the edge at ``clk``. ``make check-handoff-sdc`` finds
+every command of each handed-off file, with its objects and values, in the
+constraints as the sign-off session of that mode and corner read them.
 
 6. Reset
 ========
@@ -329,7 +330,38 @@ File                                                       Content
 ``make check-handoff`` compares the folder with the signed-off runs: the
 checksums against the files that sign-off read, the budgets in the record
 against the partition's constraints and sign-off configuration, the pins
-against the interface specification, the port constraints of each SDC
-against the project's, and the top's slack read from the handed-off views
-alone against sign-off's reports. Its results on ``clean_build_1`` are in
-``runs/handoff_1.rst``.
+against the interface specification, each SDC against the constraints as
+the sign-off session read them, and the top's slack read from the handed-off
+views alone (section 11.1) against sign-off's reports. Its results are in
+``runs/handoff_3.rst``.
+
+11.1 Timing the Hand-off in OpenSTA
+-----------------------------------
+
+The kit's views condition the clock arc of the clock gate ``ICGx1`` on
+``ENA + SE``. OpenSTA (3.1, as installed) then passes no rising edge through
+a gate whose ``SE`` is held at 1, and ``shift`` holds ``scan_en``, which drives
+every gate's ``SE``, at 1. A plain session of the handed-off ``shift`` SDC
+therefore leaves the registers behind the clock gates unclocked: on the
+hand-off of ``clean_build_2`` it timed 3,430 endpoints of the top against
+sign-off's 20,268, and gave hold 25.6 ps at SS against sign-off's 14.3 ps.
+The sign-off session clocks those registers, and it also times the
+functional ``D`` pins of the scan flops in ``shift``.
+
+The signed-off figures are read from the handed-off files in one session a
+corner, as ``make check-handoff-timing`` does (``scripts/integrator_timing.tcl``):
+
+1. the kit's Liberty of the corner (``asap7sc7p5t`` LVT and SLVT),
+   ``fakeram_256x128.lib`` and ``ocl_sampler/ocl_sampler_CORNER.lib``;
+2. ``ocl_lifter/ocl_lifter.v``, linked with ``ocl_lifter`` as the top;
+3. ``ocl_lifter/ocl_lifter.spef``;
+4. ``ocl_lifter/ocl_lifter_MODE_CORNER.sdc``;
+5. in ``shift`` only, ``unset_case_analysis [get_ports scan_en]``, so that
+   the clock reaches every register; the functional paths into the scan
+   flops are then timed as well, as sign-off times them.
+
+A timer that passes the clock through a gate held open needs no step 5 to
+clock those registers, but leaves the functional ``D`` pins untimed in
+``shift``, which can only give it more slack than sign-off's. The stand-alone
+SDC files name their reference register, so the reference does not depend
+on the timer's reading of the clock gates.

@@ -498,8 +498,9 @@ Target                    Comparison
                           against the partition's SDC and ``[[timing.port]]``, the pins of
                           both abstracts against the interface specification, the GDS
                           outlines in KLayout
-``check-handoff-sdc``     arrival and required times at every port, project SDC against
-                          handed-off SDC, in sessions of one corner
+``check-handoff-sdc``     every command of each handed-off SDC, with its objects and values,
+                          against the constraints as the sign-off session of that mode and
+                          corner read them (``timing/MODE/CORNER/effective.sdc``)
 ``check-handoff-timing``  the top's worst setup and hold slack from the handed-off views
                           in OpenSTA against sign-off's reports, within 1 ps
 ========================  ====================================================================
@@ -507,4 +508,13 @@ Target                    Comparison
 Each part failed on a bad input made by a sed script of ``tests/cases``
 (``budget_record_moved``, ``interface_acc_north``, ``handoff_sdc_port``,
 ``handoff_sdc_period``). The commands are in ``mk/handoff.mk``, and the
-lines printed are in ``handoff_1.rst``, section 5.
+lines printed are in ``handoff_1.rst``, section 5, and ``handoff_3.rst``.
+
+Until ``c835d0a``, ``check-handoff-sdc`` timed every port with the project's
+and the handed-off SDC in two of the project's own sessions. Both sessions
+read the project's ``shift`` SDC with ``scan_en`` held while the reference
+register was chosen, as the handed-off file had been written, so the check
+passed on handed-off ``shift`` files whose reference register differed from
+the sign-off session's (``handoff_3.rst``). The comparison with the sign-off
+session's own record of the constraints replaced it; it fails on those
+files.
