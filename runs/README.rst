@@ -60,6 +60,9 @@ clean_build_2          signoff      +38.6     0        +2.7    0         0     5
 top_signoff_7          signoff      +38.6     0        +2.7    0         0         540 x 135 um, 44,494 cells
 handoff_2              handoff      +38.6     0        +2.7    n/a       n/a   540 x 135 um, 44,494 cells
 release_1              signoff      +38.6     0        +2.7    0         0         540 x 135 um, 44,494 cells
+clean_build_3          signoff      +38.6     0        +2.7    0         0     540 x 135 um, 44,494 cells
+handoff_3              handoff      +38.6     0        +2.7    n/a       n/a   540 x 135 um, 44,494 cells
+release_2              signoff      +38.6     0        +2.7    0         0     540 x 135 um, 44,494 cells
 =====================  ===========  ========  =======  ======  ========  ====  =====================
 
 The top (``ocl_lifter``) was first synthesized with the partitions as black
@@ -157,3 +160,10 @@ folder (``clean_build_2.rst``, worst paths in
 again on that build once its wire length was recorded, ``handoff_2`` the
 hand-off made from it (``handoff_2.rst``) and ``release_1`` the
 ``--release`` runs of both levels on it (``release_1.rst``).
+``clean_build_3`` is ``make signoff`` at ``3a92897`` from an empty build
+folder, exit status 0, SIGNOFF PASS on both levels and every own check
+passed (``clean_build_3.rst``); flat timing was run again on it at
+``c835d0a`` (``flat_timing_7.rst``), ``handoff_3`` is its hand-off with the
+corrected ``shift`` constraints and checks (``handoff_3.rst``) and
+``release_2`` the ``--release`` runs of both levels on it
+(``release_2.rst``).

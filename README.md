@@ -14,41 +14,40 @@ channels in eight feature banks.
 
 The picture shows the routed top of `clean_build_2` (`make signoff` at
 commit `5cbdc3a` from an empty build folder, drawn by `make picture` from
-its final database): the four partitions (brown), the eight depth banks in
-four facing pairs along the north edge (grey), the top's cells in the
-centre and the channels (blue), and the rows below and above the
-partitions that hold the port buffers.
+its final database; the routed database of `clean_build_3` is byte for byte
+the same): the four partitions (brown), the eight depth banks in four facing
+pairs along the north edge (grey), the top's cells in the centre and the
+channels (blue), and the rows below and above the partitions that hold the
+port buffers.
 
-The partition `ocl_sampler` is signed off. In `clean_build_2` (`make
-signoff` at `5cbdc3a`, every stage built from an empty build folder,
-`runs/clean_build_2.rst`) its whole sign-off run ends in SIGNOFF PASS, 29
-checks, and a `--release` run on the same build ends in SIGNOFF PASS too.
-
-The top `ocl_lifter`: in the same `make signoff` its whole sign-off run
-passed 29 checks and failed `record` alone, on a wire length 2.1% below the
-recorded figure (the new clock tree has fewer balance cells), so `make
-signoff` exited non-zero; the project's own floorplan check also failed
-there, on a keep-out model that did not follow the band rows (corrected in
-`8cdd964`, then passed on that build). The wire length was recorded from
-that run, and the top's whole sign-off run again on the same build ended in
-SIGNOFF PASS, 30 checks (`top_signoff_7`), and its `--release` run on the same build in SIGNOFF PASS, 30 checks (`runs/release_1.rst`). One row stays in `signoff/pending`: M4.S.2 at the partition's
-bank bars, `tool:`, with `make check-pad-markers` standing in (no marker was
-drawn in this run). Flat timing of that build holds every port group inside
-its budget in all four instances (`runs/flat_timing_6.rst`). Both levels of that build are signed off; the caveats are in the open items below.
+Both levels are signed off from one clean build. In `clean_build_3` (`make
+signoff` at `3a92897`, every stage built from an empty build folder, exit
+status 0, `runs/clean_build_3.rst`) the whole sign-off run of the partition
+`ocl_sampler` ends in SIGNOFF PASS, 29 checks, that of the top `ocl_lifter`
+in SIGNOFF PASS, 30 checks, and every own check passes; the `--release`
+runs of both levels on that build end in SIGNOFF PASS as well
+(`runs/release_2.rst`). One row stays in `signoff/pending`: M4.S.2 at the
+partition's bank bars, `tool:`, with `make check-pad-markers` standing in
+(no marker was drawn in this build). Flat timing of that build holds every
+port group inside its budget in all four instances
+(`runs/flat_timing_7.rst`), and the hand-off made from it passes every part
+of `make check-handoff` (`runs/handoff_3.rst`).
 
 ## Targets and results
 
 The targets of the specification and the figures measured are listed below.
 Every figure comes from `clean_build_2` (`make signoff` at `5cbdc3a` from
 an empty build folder, `runs/clean_build_2.rst`) unless the last column
-names another run. Every figure that rests on the typical-only SRAM views
+names another run; `clean_build_3` (`make signoff` at `3a92897`,
+`runs/clean_build_3.rst`) gave every one of them again, its sign-off
+reports equal to `clean_build_2`'s. Every figure that rests on the typical-only SRAM views
 is an estimate: timing, drop and power of both levels.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Clock, partition | 909 ps at SS, hold at FF | setup +30.8 ps, hold +3.1 ps (estimate); SIGNOFF PASS, 29 checks | sign-off, `clean_build_2` |
-| Clock, top | 909 ps at SS, hold at FF | setup +38.6 ps, hold +2.7 ps, port skew 42.5 ps (limit 45.5), clock pin slew 50.7 ps at TT (limit 60) (estimate); every sign-off check but `record` passed in `make signoff`; SIGNOFF PASS in `top_signoff_7` and with `--release` | sign-off, `clean_build_2`, `top_signoff_7` |
-| Flat timing, both levels | every port group within its budget | met in all four instances; setup +30.8 ps, hold +2.7 ps; smallest margin 1.4 ps (`scan_in*` hold, `u_sampler3`) (estimate) | `make flat-timing` in `make signoff`, `runs/flat_timing_6.rst`, `doc/budget_record.rst` section 7 |
+| Clock, top | 909 ps at SS, hold at FF | setup +38.6 ps, hold +2.7 ps, port skew 42.5 ps (limit 45.5), clock pin slew 50.7 ps at TT (limit 60) (estimate); SIGNOFF PASS, 30 checks, in `make signoff` and with `--release` | sign-off, `clean_build_3`, `release_2` |
+| Flat timing, both levels | every port group within its budget | met in all four instances, both modes; setup +30.8 ps, hold +2.7 ps; smallest margin 1.4 ps (`scan_in*` hold, `u_sampler3`) (estimate) | `make flat-timing` at `c835d0a` on `clean_build_3`, `runs/flat_timing_7.rst`, `doc/budget_record.rst` section 7 |
 | Modes | `func`, `shift` | both constrained; every sign-off timing item of both levels passes in both | sign-off, `clean_build_2` |
 | I/O budgets | 410, 455, 500, 365 ps | in the SDC of both modes; sign-off `sdc` passes at both levels | sign-off, `clean_build_2` |
 | Vt mix | SLVT at most 32% | partition 10.8%, top 12.1% | `make check-vt-mix-ocl_sampler`, `make check-vt-mix-ocl_lifter` |
@@ -88,36 +87,35 @@ RTL change names its reason in the commit message.
 ## What is closed and what is open
 
 Closed:
-- Clean build (`runs/clean_build_2.rst`): `make signoff` at `5cbdc3a` from
-  an empty build folder built both levels in 4 h 12 min. Partition: SIGNOFF
-  PASS, 29 checks (and `--release` PASS on the same build). Top: 29 checks
-  passed, `record` failed on the wire length alone (2.1% below its record);
-  recorded, the whole run again on that build gave SIGNOFF PASS, 30 checks
-  (`top_signoff_7`), and so did `--release` (`release_1`).
-- Clock slew of the top: far sinks are buffered in groups by place, each
-  led from its net's driver (`runs/top_cts_2.rst`); worst clock pin slew
-  50.7 ps at TT (95.1 ps in `top_signoff_6`), tree skew 145 ps (244 ps).
-- Partition leads: the views stage writes the partition's mean register
-  clock arrival beside each timing view, and the tree stage and ECO count
-  the leads from it, as the budgets do. ECO leads 38.9, 49.3, 48.4 and
-  33.4 ps; flat timing reads 31.3, 43.5, 42.8 and 29.6 ps (it read 59.9 to
-  69.0 ps where the ECO aimed at 50).
-- Flat timing (`runs/flat_timing_6.rst`): every port group inside its
+- Clean build (`runs/clean_build_3.rst`): `make signoff` at `3a92897` from
+  an empty build folder built both levels in 4 h 11 min and exited 0:
+  partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks; every own
+  check passed. `--release` on both levels of that build: SIGNOFF PASS
+  (`runs/release_2.rst`).
+- Hand-off (`runs/handoff_3.rst`): `make check-handoff` passes in all three
+  parts. The handed-off `shift` SDC files had named a reference register
+  0.9 to 2.9 ps from the sign-off session's, because `scan_en` was held
+  while the constraints were read and OpenSTA then passes no rising edge
+  through the clock gates; they are now written with the case analysis
+  applied after the reading, `check-handoff-sdc` compares each file with the
+  sign-off session's own record of the constraints (it fails on the old
+  files), and the top's slack from the handed-off views equals sign-off's
+  within 0.05 ps in both modes at SS, TT and FF (`doc/integration.rst`,
+  section 11.1, says how to time `shift` in OpenSTA).
+- Flat timing (`runs/flat_timing_7.rst`): every port group inside its
   budget in all four instances, setup +30.8 ps, hold +2.7 ps; the budget
-  record's final section is `doc/budget_record.rst` section 7.
-- Port buffers at the top: all 1,119 signal ports have a cell of their
-  own, and sign-off's `electrical` check passes (`runs/top_route_7.rst`).
-- Partition bank bars: M4.W.3 and M4.AUX.3 clean; the bars now grow on the
-  side of their pin free of bank signal pins (`runs/sampler_bars_1.rst`).
-- Own checks on `clean_build_2`, each seen to fail once on a bad input
-  (`runs/checks.rst`, and `8cdd964` for the floorplan keep-out): scan shift
-  (partition 4 chains, longest 449 flops; top 24 chains, longest 1,101),
-  four-state (RTL, partition, lifter), Vt mix (10.8% and 12.1% SLVT),
-  functional drivers across the top's tree (79,793 pins), both floorplan
-  checks, the bump feed points, the M4.S.2 stand-in and flat timing.
-- Hand-off (`runs/handoff_2.rst`): files, budgets, pins and SDC agree with
-  the signed-off runs; the top's `func` slack from the handed-off views
-  alone equals sign-off's within 0.05 ps at SS, TT and FF.
+  record's final section is `doc/budget_record.rst` section 7. The same
+  reading fault had made flat timing's `shift` figures up to 4.1 ps more
+  favourable; corrected in `c835d0a`.
+- Clock slew of the top (grouped slew buffers, `runs/top_cts_2.rst`):
+  worst clock pin slew 50.7 ps at TT, tree skew 145 ps. Partition leads
+  counted from the partition's mean register arrival.
+- Port buffers at the top: all 1,119 signal ports have a cell of their own.
+- Partition bank bars: M4.W.3 and M4.AUX.3 clean; the bars grow on the side
+  of their pin free of bank signal pins (`runs/sampler_bars_1.rst`).
+- Own checks, each seen to fail once on a bad input (`runs/checks.rst`):
+  scan shift, four-state, Vt mix, functional drivers, both floorplan checks,
+  bump feed points, the M4.S.2 stand-in, flat timing, the hand-off checks.
 - Specification, interface, design review record, reference model, the
   three Murphi models, the RTL of both levels and its self-checking bench,
   RTL freeze at `df5e77f`; the one rebudget of the partition (specification
@@ -128,24 +126,19 @@ Open:
   a bank supply pin, which the bank's abstract ends 24 nm from a signal pin
   at the same height, so the routed wire on that pin reads 36 nm from the
   bar in the top's run, which draws no bank pin inside a partition's GDS
-  (10 markers in `top_signoff_6`, none in the windows drawn in
-  `clean_build_2`). `make check-pad-markers` stands in. No bar shape passes
-  both levels' runs: a shorter bar bends with the pin in the partition's
-  run (`runs/sampler_bars_1.rst`).
-- `make signoff` at `5cbdc3a` exited non-zero: the top's `record` (wire
-  length, since recorded) and the project's top floorplan check (a stale
-  keep-out model, corrected in `8cdd964` after the build). So no single
-  `make signoff` at one commit gave SIGNOFF PASS on both levels and every
-  own check; the second top run and the corrected check ran on the same
-  build after it.
+  (10 markers in `top_signoff_6`). Tried again in `clean_build_3`: no marker
+  in the 152 of 756 windows drawn, the same windows' result as in
+  `clean_build_2`; the windows that held the markers of `top_signoff_6` were
+  not drawn, so the row stays. `make check-pad-markers` stands in. No bar
+  shape passes both levels' runs (`runs/sampler_bars_1.rst`).
 - Smallest flat margins are small: `scan_in*` hold of `u_sampler3` 1.4 ps,
-  of `u_sampler0` 2.6 ps, feature setup 2.3 ps, `rst_n` setup 2.6 ps. The
-  outer partitions' feed lines have no faster cell left, so their leads
-  stay 11 and 17 ps short of the ECO's aim.
-- `make check-handoff-timing` fails in `shift`: sign-off's `shift` reports
-  time functional `D` pins that `scan_en` = 1 leaves untimed in a plain
-  session (hold 14.3 ps in sign-off, 25.6 ps from the hand-off at SS;
-  `runs/handoff_2.rst`).
+  of `u_sampler0` 2.6 ps, feature setup 2.3 ps, `rst_n` setup 2.6 ps, in
+  both modes. The outer partitions' feed lines have no faster cell left, so
+  their leads stay 11 and 17 ps short of the ECO's aim.
+- A plain OpenSTA session with the kit's views and the `shift` SDC as
+  written leaves the registers behind the clock gates untimed (3,430 of
+  20,268 endpoints); the integration notes give the session that reads the
+  signed-off figures. The flow's own stages read the same views.
 - Six mutants of the partition's own draw survive in sign-off (four in the
   bank clock gates, two in lane 1's valid bits); sign-off refuses a bench
   that watches the gates (`bench/inside`), and `make check-gating` catches
@@ -155,26 +148,23 @@ Open:
 - The locked limits carry the first estimates' size ceilings (`cells`
   34,000 for the top, 46,000 for the partition); the top's 37,204 cells lie
   above its ceiling and within sign-off's bar of 1.5 times it.
-- The release runs' DRC, like every sign-off run's at the top, samples 152
-  of 756 windows; the windows that held the M4.S.2 markers of
-  `top_signoff_6` were not drawn in `clean_build_2`, `top_signoff_7` or
-  `release_1`.
 
 ## Release 1.0
 
-Release 1.0 is the build of `clean_build_2`: `make signoff` at commit
-`5cbdc3a` from an empty build folder, then `make handoff
-HANDOFF_RUN=clean_build_2`, and `signoff run --release` once on each level
-of that build (`runs/release_1.rst`). Both release runs end in SIGNOFF
-PASS (partition 29 checks, top 30). The hand-off (`build/handoff/`, listed
-with checksums, run and commit in its `MANIFEST`) holds the partition's
-LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS and stand-alone SDC of
-both modes at each corner; the top's GDS, LEF, Liberty at the three
-corners, netlist, SPEF and stand-alone SDC; and the budget record. `make
-check-handoff` passes on files, budgets, pins and SDC and fails on the
-top's `shift` timing (`runs/handoff_2.rst`). Every open item is listed
-above with its figure and cause. The later commits change records,
-documents and the floorplan check's keep-out model only.
+Release 1.0 is the build of `clean_build_3`: `make signoff` at commit
+`3a92897` from an empty build folder (exit 0, both levels SIGNOFF PASS,
+every own check passed), then `signoff run --release` once on each level of
+that build (`runs/release_2.rst`: partition SIGNOFF PASS, 29 checks; top
+SIGNOFF PASS, 30 checks, with the M4.S.2 `tool:` row in `signoff/pending`),
+and `make handoff HANDOFF_RUN=clean_build_3` at `bcff12a`, whose flow,
+constraints and RTL equal `3a92897`'s; the commits between change the
+hand-off and flat timing scripts, records and documents. The hand-off
+(`build/handoff/`, listed with checksums, run and commit in its `MANIFEST`)
+holds the partition's LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS and
+stand-alone SDC of both modes at each corner; the top's GDS, LEF, Liberty
+at the three corners, netlist, SPEF and stand-alone SDC; and the budget
+record. `make check-handoff` passes on it (`runs/handoff_3.rst`). Every open
+item is listed above with its figure and cause.
 
 ## Use
 
