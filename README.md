@@ -127,9 +127,10 @@ Open:
   at the same height, so the routed wire on that pin reads 36 nm from the
   bar in the top's run, which draws no bank pin inside a partition's GDS
   (10 markers in `top_signoff_6`). Tried again in `clean_build_3`: no marker
-  in the 152 of 756 windows drawn, the same windows' result as in
-  `clean_build_2`; the windows that held the markers of `top_signoff_6` were
-  not drawn, so the row stays. `make check-pad-markers` stands in. No bar
+  in the 152 of 756 windows drawn. In `clean_build_2` the windows drawn held
+  no M4 at the spot of `top_signoff_6`'s markers; the windows of
+  `clean_build_3` were not read for that spot. Since the bars' geometry is
+  unchanged, the row stays. `make check-pad-markers` stands in. No bar
   shape passes both levels' runs (`runs/sampler_bars_1.rst`).
 - Smallest flat margins are small: `scan_in*` hold of `u_sampler3` 1.4 ps,
   of `u_sampler0` 2.6 ps, feature setup 2.3 ps, `rst_n` setup 2.6 ps, in
