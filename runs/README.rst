@@ -63,6 +63,7 @@ release_1              signoff      +38.6     0        +2.7    0         0      
 clean_build_3          signoff      +38.6     0        +2.7    0         0     540 x 135 um, 44,494 cells
 handoff_3              handoff      +38.6     0        +2.7    n/a       n/a   540 x 135 um, 44,494 cells
 release_2              signoff      +38.6     0        +2.7    0         0     540 x 135 um, 44,494 cells
+power_breakdown_1      power        n/a       n/a      n/a     n/a       n/a   164.2 mW, clean_build_3
 =====================  ===========  ========  =======  ======  ========  ====  =====================
 
 The top (``ocl_lifter``) was first synthesized with the partitions as black
@@ -166,4 +167,5 @@ passed (``clean_build_3.rst``); flat timing was run again on it at
 ``c835d0a`` (``flat_timing_7.rst``), ``handoff_3`` is its hand-off with the
 corrected ``shift`` constraints and checks (``handoff_3.rst``) and
 ``release_2`` the ``--release`` runs of both levels on it
-(``release_2.rst``).
+(``release_2.rst``). ``power_breakdown_1`` splits its sign-off power by
+unit, kind and clock gate (``power_breakdown_1.rst``).
