@@ -44,8 +44,7 @@ level_hook cts_post
 # ----------------------------------------------------------------------------
 # The port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1
-read_constraints constraints/$::env(FLOW_LEVEL)/func.sdc
-flow_margins
+read_mode func
 estimate_parasitics -placement
 
 set stage cts

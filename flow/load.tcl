@@ -4,6 +4,15 @@
 
 source flow/platform.tcl
 source flow/$::env(FLOW_LEVEL)/config.tcl
+
+# Sequential views with the clock gates' arc condition removed
+# (flow/gate_views.py), as sign-off reads them, so that shift clocks the
+# registers behind the gates.
+foreach {view_corner tag} $corner_tags {
+  set liberty($view_corner) [lmap lib $liberty($view_corner) {
+    expr {[string match *_SEQ_* $lib] ? "build/libs/[file tail $lib]" : $lib}
+  }]
+}
 set_thread_count [expr {[info exists thread_count] ? $thread_count : 8}]
 set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir/reports

@@ -2,6 +2,8 @@
 # stage.tcl : session setup and repair shared by the stages after placement
 # ============================================================================
 
+source scripts/case_after_read.tcl
+
 # ----------------------------------------------------------------------------
 # open_stage db ?margins? ?spef?
 # ----------------------------------------------------------------------------
@@ -22,14 +24,12 @@ proc open_stage {db {margins 1} {spef ""}} {
     }
   }
   set ::clock_tree_built 1
-  read_constraints constraints/$::env(FLOW_LEVEL)/func.sdc
+  set ::stage_margins $margins
+  read_mode func
   if {$spef ne ""} {
     foreach corner $::corners {
       read_spef -corner $corner $spef
     }
-  }
-  if {$margins} {
-    flow_margins
   }
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
@@ -65,7 +65,39 @@ proc repair_hold {hold_margin} {
   global hold_cells
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -verbose
+  read_mode shift
+  puts [format "Shift hold: %d endpoints timed, worst %.1f ps" \
+    [timed_endpoints] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  read_mode func
   set_dont_use $hold_cells
+}
+
+# ----------------------------------------------------------------------------
+# read_mode mode
+# ----------------------------------------------------------------------------
+# Reads a mode's constraints over the session's, with their case analysis
+# applied after the reading, as in the hand-off's SDC: the budgets' reference
+# register is then chosen among every register, those behind the clock gates
+# included. Each mode's file sets every command that the other sets, so the
+# session then times that mode alone. Hold is repaired in shift as well,
+# since the scan ports' budgets differ there.
+set stage_margins 1
+
+proc read_mode {mode} {
+  set cases [read_with_case_after [list read_constraints constraints/$::env(FLOW_LEVEL)/$mode.sdc]]
+  foreach case $cases {
+    set_case_analysis {*}$case
+  }
+  if {$::stage_margins} {
+    flow_margins
+  }
+}
+
+# Endpoints with a hold check
+proc timed_endpoints {} {
+  llength [sta::find_timing_paths -path_delay min -group_path_count 100000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
 }
 
 # ----------------------------------------------------------------------------

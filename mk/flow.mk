@@ -5,7 +5,14 @@
 OPENROAD := openroad -no_splash -exit
 YOSYS    := yosys -q
 
-FLOW_COMMON := flow/platform.tcl flow/load.tcl
+# Sequential views of the flow's sessions, with the clock gates' arc
+# condition removed (flow/gate_views.py)
+GATE_VIEWS  := $(foreach vt,LVT SLVT,$(foreach corner,SS TT FF,build/libs/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+FLOW_COMMON := flow/platform.tcl flow/load.tcl $(GATE_VIEWS)
+
+build/libs/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/gate_views.py
+	@mkdir -p $(@D)
+	python3 flow/gate_views.py $< $@
 
 # ----------------------------------------------------------------------------
 # Sources of each level
@@ -126,15 +133,16 @@ BLACK_BOXES_ocl_lifter  := fakeram_256x128 fakeram7_256x32
 define routed_rules
 
 build/$(1)/stamps/cts: build/$(1)/place.odb flow/cts.tcl flow/stage.tcl $(wildcard flow/$(1)/cts_*.tcl) \
-    flow/clock_report.tcl flow/report.tcl \
-    constraints/$(1)/func.sdc flow/$(1)/config.tcl $(FLOW_COMMON) flow-force
+    flow/clock_report.tcl flow/report.tcl scripts/case_after_read.tcl \
+    constraints/$(1)/func.sdc constraints/$(1)/shift.sdc flow/$(1)/config.tcl $(FLOW_COMMON) flow-force
 	$$(stamp)
 
 build/$(1)/cts.odb: build/$(1)/stamps/cts
 	$$(call run_openroad,$(1),flow/cts.tcl,cts)
 
 build/$(1)/stamps/grt: build/$(1)/cts.odb flow/grt.tcl flow/stage.tcl flow/clock_report.tcl flow/report.tcl \
-    constraints/$(1)/func.sdc flow/$(1)/config.tcl $(FLOW_COMMON) flow-force
+    scripts/case_after_read.tcl constraints/$(1)/func.sdc constraints/$(1)/shift.sdc flow/$(1)/config.tcl \
+    $(FLOW_COMMON) flow-force
 	$$(stamp)
 
 build/$(1)/grt.odb: build/$(1)/stamps/grt
@@ -147,7 +155,8 @@ build/$(1)/route.odb: build/$(1)/stamps/route
 	$$(call run_openroad,$(1),flow/route.tcl,route)
 
 build/$(1)/stamps/eco: build/$(1)/route.odb flow/extract.tcl flow/eco.tcl $(wildcard flow/$(1)/eco_*.tcl) \
-    flow/stage.tcl constraints/$(1)/func.sdc flow/$(1)/config.tcl $(FLOW_COMMON) flow-force
+    flow/stage.tcl scripts/case_after_read.tcl constraints/$(1)/func.sdc constraints/$(1)/shift.sdc \
+    flow/$(1)/config.tcl $(FLOW_COMMON) flow-force
 	$$(stamp)
 
 # The ECO starts afresh from the routed database up to three times: an
