@@ -684,8 +684,9 @@ Broadcast              ``ocl_broadcast``           command and weight registers 
 14.2 Sample Record
 ------------------
 
-A kept sample travels from the projection to the weight unit as one record,
-laid out as below (``rtl/ocl_defs.vh``). A mark carries only its buffer bit.
+A kept sample travels from the projection through the queue to the arbiter
+as one record, laid out as below (``rtl/ocl_defs.vh``). A mark carries only
+its buffer bit.
 
 ==============  ========  ======================================================
 Field           Bits      Content
@@ -701,6 +702,22 @@ fz              76:73     bin fraction
 weight_shift    78:77     the buffer's weight shift
 ==============  ========  ======================================================
 
+The grant register keeps, for each lane, only the fields that the weight unit
+reads. The voxel index leaves on ``acc_voxel`` from the queue heads and the
+corner addresses become bank commands, so neither is held there. The grant
+record is laid out as below.
+
+==============  ========  ======================================================
+Field           Bits      Sample record bits
+==============  ========  ======================================================
+bank            2:0       23:21
+fx              8:3       61:56
+fy              14:9      67:62
+bin             19:15     72:68
+fz              23:20     76:73
+weight_shift    25:24     78:77
+==============  ========  ======================================================
+
 14.3 Unit Handshakes
 --------------------
 
@@ -710,6 +727,10 @@ slot in every cycle in which ``stall`` is low and ignores it otherwise, so a
 slot presented during a stall is taken in the first cycle after it. A slot
 holds up to two kept samples (lane 0 first) or one mark. The queue raises
 ``stall`` when fewer than two entries would be free, so it never overflows.
+
+The projection's output records are clocked only for a kept lane, and lane
+0's also for a mark, so the record of a lane that is not valid keeps its last
+value. The queue reads a record only together with its valid or mark bit.
 
 The tile fold unit folds the tile origin and the bin mapping into the matrix
 columns with a bit-serial engine, which saves every multiplier of the
@@ -742,8 +763,8 @@ two cycles later.
 
 The arbiter's grant register holds, in cycle G, the bank commands of the
 eight depth banks (enable, write, address), the two lanes' valid bits and
-records, and the depth fields of a load beat being written. The weight unit
-and the broadcast take everything from that register.
+grant records, and the depth fields of a load beat being written. The weight
+unit and the broadcast take everything from that register.
 
 14.4 Unit Sizes
 ---------------
@@ -761,13 +782,13 @@ its split comes from a second synthesis at the same settings that keeps
 Unit                    First     Synthesized  Reason
                         estimate
 ======================  ========  ===========  ==================================================
-Top, own logic          17,000    37,204       sum of the units below
-``ocl_projection``                10,242       two divisions for each lane, u to 12 and v to 10
+Top, own logic          17,000    37,065       sum of the units below
+``ocl_projection``                10,255       two divisions for each lane, u to 12 and v to 10
                                                quotient bits, one bit a stage over 11 stages
                                                to meet 909 ps; every stage keeps remainder,
                                                divisor, quotient bits and voxel index (2,488
                                                flops)
-``ocl_weight_unit``               9,141        16 bin-pair selects, the depth crossbar, bilinear
+``ocl_weight_unit``               9,193        16 bin-pair selects, the depth crossbar, bilinear
                                                weights, the areas of both bins and rounding to
                                                8 bits, for four corners of two lanes, with
                                                copies of the select and digit registers to keep
@@ -784,8 +805,9 @@ Top, own logic          17,000    37,204       sum of the units below
                                                incremental projection exact (990 flops)
 ``ocl_load_unit``                 1,704        depth fields of the input register and the
                                                staging set of every packet (741 flops)
-``ocl_arbiter``                   1,604        grant register with both records, the depth
-                                               write fields and the bank commands (542 flops)
+``ocl_arbiter``                   1,400        grant register with both grant records, the
+                                               depth write fields and the bank commands
+                                               (436 flops)
 ``ocl_broadcast``                 807          command and weight registers toward each side
                                                (308 flops)
 ``ocl_tile_manager``              230          buffer states and configuration slots
@@ -799,7 +821,7 @@ Partition               23,000    16,637       flat synthesis
 ======================  ========  ===========  ==================================================
 
 The top is more than twice its first estimate because every unit is
-pipelined for 909 ps, so 8,801 of its cells are flops, and because of three
+pipelined for 909 ps, so 8,695 of its cells are flops, and because of three
 units. The projection divides by the depth in both lanes and cannot narrow
 the divisor, since the depth spans 24 bits. The walker needs sums of 41 to
 43 bits to stay exact over the whole box, and the tile fold exists to keep

@@ -39,39 +39,39 @@ module ocl_arbiter (
 
   localparam TILE_GAP = 4'd10;
 
-  input  wire                 clk;
-  input  wire                 reset;
-  input  wire                 rst_n;
+  input  wire                   clk;
+  input  wire                   reset;
+  input  wire                   rst_n;
 
-  input  wire                 head0_valid;
-  input  wire                 head0_mark;
-  input  wire [REC_WIDTH-1:0] head0_record;
-  input  wire [7:0]           head0_banks;
-  input  wire [63:0]          head0_address;
-  input  wire                 head1_valid;
-  input  wire                 head1_mark;
-  input  wire [REC_WIDTH-1:0] head1_record;
-  input  wire [7:0]           head1_banks;
-  input  wire [63:0]          head1_address;
+  input  wire                   head0_valid;
+  input  wire                   head0_mark;
+  input  wire [REC_WIDTH-1:0]   head0_record;
+  input  wire [7:0]             head0_banks;
+  input  wire [63:0]            head0_address;
+  input  wire                   head1_valid;
+  input  wire                   head1_mark;
+  input  wire [REC_WIDTH-1:0]   head1_record;
+  input  wire [7:0]             head1_banks;
+  input  wire [63:0]            head1_address;
 
-  input  wire [7:0]           write_mask;
-  input  wire [7:0]           write_address;
-  input  wire [255:0]         write_depth;
+  input  wire [7:0]             write_mask;
+  input  wire [7:0]             write_address;
+  input  wire [255:0]           write_depth;
 
-  output wire                 issue0;
-  output wire                 issue1;
-  output wire                 mark_taken;
-  output wire                 mark_buffer;
+  output wire                   issue0;
+  output wire                   issue1;
+  output wire                   mark_taken;
+  output wire                   mark_buffer;
 
-  output reg  [7:0]           grant_bank_enable;
-  output reg  [7:0]           grant_bank_write;
-  output reg  [63:0]          grant_bank_address;
-  output reg  [1:0]           grant_valid;
-  output reg  [REC_WIDTH-1:0] grant_record0;
-  output reg  [REC_WIDTH-1:0] grant_record1;
-  output reg  [255:0]         grant_write_depth;
-  output reg  [1:0]           acc_valid;
-  output reg  [39:0]          acc_voxel;
+  output reg  [7:0]             grant_bank_enable;
+  output reg  [7:0]             grant_bank_write;
+  output reg  [63:0]            grant_bank_address;
+  output reg  [1:0]             grant_valid;
+  output reg  [GRANT_WIDTH-1:0] grant_record0;
+  output reg  [GRANT_WIDTH-1:0] grant_record1;
+  output reg  [255:0]           grant_write_depth;
+  output reg  [1:0]             acc_valid;
+  output reg  [39:0]            acc_voxel;
 
   // --------------------------------------------------------------------------
   // Issue decision
@@ -132,6 +132,18 @@ module ocl_arbiter (
   // Grant register
   // --------------------------------------------------------------------------
 
+  function [GRANT_WIDTH-1:0] grant_fields;
+    input [REC_WIDTH-1:0] record;
+    begin
+      grant_fields[GRANT_BANK_LSB +: 3]  = record[REC_BANK_LSB +: 3];
+      grant_fields[GRANT_FX_LSB +: 6]    = record[REC_FX_LSB +: 6];
+      grant_fields[GRANT_FY_LSB +: 6]    = record[REC_FY_LSB +: 6];
+      grant_fields[GRANT_BIN_LSB +: 5]   = record[REC_BIN_LSB +: 5];
+      grant_fields[GRANT_FZ_LSB +: 4]    = record[REC_FZ_LSB +: 4];
+      grant_fields[GRANT_SHIFT_LSB +: 2] = record[REC_SHIFT_LSB +: 2];
+    end
+  endfunction
+
   // The raw rst_n keeps every request and bank command low in the first
   // cycle of a reset, before the internal reset has reached the queue.
   wire       live       = rst_n & ~reset;
@@ -161,8 +173,8 @@ module ocl_arbiter (
   endgenerate
 
   always @(posedge clk) begin
-    grant_record0     <= head0_record;
-    grant_record1     <= head1_record;
+    grant_record0     <= grant_fields(head0_record);
+    grant_record1     <= grant_fields(head1_record);
     grant_write_depth <= write_depth;
   end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// ocl_defs.vh : sample record layout shared by the top units
+// ocl_defs.vh : sample and grant record layouts of the top units
 // ============================================================================
 
 // Sample record fields
@@ -13,3 +13,14 @@ localparam REC_BIN_LSB     = 68;
 localparam REC_FZ_LSB      = 73;
 localparam REC_SHIFT_LSB   = 77;
 localparam REC_WIDTH       = 79;
+
+// Grant record fields
+// The grant register keeps only the sample record fields that the weight unit
+// reads.
+localparam GRANT_BANK_LSB  = 0;
+localparam GRANT_FX_LSB    = 3;
+localparam GRANT_FY_LSB    = 9;
+localparam GRANT_BIN_LSB   = 15;
+localparam GRANT_FZ_LSB    = 20;
+localparam GRANT_SHIFT_LSB = 24;
+localparam GRANT_WIDTH     = 26;

@@ -238,13 +238,13 @@ module ocl_lifter #(
     .head1_address (head1_address)
   );
 
-  wire [7:0]           grant_bank_enable;
-  wire [7:0]           grant_bank_write;
-  wire [63:0]          grant_bank_address;
-  wire [1:0]           grant_valid;
-  wire [REC_WIDTH-1:0] grant_record0;
-  wire [REC_WIDTH-1:0] grant_record1;
-  wire [255:0]         grant_write_depth;
+  wire [7:0]             grant_bank_enable;
+  wire [7:0]             grant_bank_write;
+  wire [63:0]            grant_bank_address;
+  wire [1:0]             grant_valid;
+  wire [GRANT_WIDTH-1:0] grant_record0;
+  wire [GRANT_WIDTH-1:0] grant_record1;
+  wire [255:0]           grant_write_depth;
 
   ocl_arbiter u_arbiter (
     .clk                (clk),

@@ -456,12 +456,31 @@ module ocl_projection (
   // Output slot
   // ==========================================================================
   //
-  // Fields of a lane that is not kept are forced to zero, so that the record
-  // never carries unknown values from a lane that was dropped. The slot is
+  // A record is clocked only for a kept lane or, on lane 0, a mark, and
+  // otherwise keeps its last value, which the queue never reads. The slot is
   // held inverted, see above.
 
-  wire [REC_WIDTH-1:0] mark_field = {{(REC_WIDTH-REC_BUFFER-1){1'b0}}, mark[LAST] & buffer_chain[LAST],
+  wire [REC_WIDTH-1:0] mark_field = {{(REC_WIDTH-REC_BUFFER-1){1'b0}}, buffer_chain[LAST],
                                      {REC_BUFFER{1'b0}}};
+
+  wire record0_clk;
+  wire record1_clk;
+
+  ocl_clock_gate u_record0_gate (
+    .clk       (clk),
+    .reset     (reset),
+    .enable    (run & (keep[0] | mark[LAST])),
+    .scan_en   (scan_en),
+    .gated_clk (record0_clk)
+  );
+
+  ocl_clock_gate u_record1_gate (
+    .clk       (clk),
+    .reset     (reset),
+    .enable    (run & keep[1]),
+    .scan_en   (scan_en),
+    .gated_clk (record1_clk)
+  );
 
   reg  [1:0]           valid_held;
   reg                  mark_held;
@@ -470,16 +489,28 @@ module ocl_projection (
 
   always @(posedge control_clk) begin
     if (reset) begin
-      valid_held   <= 2'b11;
-      mark_held    <= 1'b1;
-      record0_held <= {REC_WIDTH{1'b1}};
-      record1_held <= {REC_WIDTH{1'b1}};
+      valid_held <= 2'b11;
+      mark_held  <= 1'b1;
     end else begin
-      valid_held   <= ~keep;
-      mark_held    <= ~mark[LAST];
-      record0_held <= ~(({REC_WIDTH{keep[0]}} & records[REC_WIDTH-1:0]) | mark_field);
-      record1_held <= ~({REC_WIDTH{keep[1]}} & records[2*REC_WIDTH-1:REC_WIDTH]);
+      valid_held <= ~keep;
+      mark_held  <= ~mark[LAST];
     end
+  end
+
+  always @(posedge record0_clk) begin
+    if (reset)
+      record0_held <= {REC_WIDTH{1'b1}};
+    else if (mark[LAST])
+      record0_held <= ~mark_field;
+    else
+      record0_held <= ~records[REC_WIDTH-1:0];
+  end
+
+  always @(posedge record1_clk) begin
+    if (reset)
+      record1_held <= {REC_WIDTH{1'b1}};
+    else
+      record1_held <= ~records[2*REC_WIDTH-1:REC_WIDTH];
   end
 
   assign slot_valid   = ~valid_held;

@@ -23,23 +23,23 @@ module ocl_weight_unit (
 
   `include "ocl_defs.vh"
 
-  input  wire                 clk;
-  input  wire                 reset;
-  input  wire                 scan_en;
-  input  wire [7:0]           grant_bank_enable;
-  input  wire [7:0]           grant_bank_write;
-  input  wire [63:0]          grant_bank_address;
-  input  wire [1:0]           grant_valid;
-  input  wire [REC_WIDTH-1:0] grant_record0;
-  input  wire [REC_WIDTH-1:0] grant_record1;
-  input  wire [255:0]         grant_write_depth;
-  output reg  [7:0]           command_bank_enable;
-  output reg  [7:0]           command_bank_write;
-  output reg  [63:0]          command_bank_address;
-  output reg  [1:0]           command_sample_valid;
-  output wire [5:0]           command_sample_corner;
-  output reg  [1:0]           weight_valid;
-  output wire [63:0]          weight;
+  input  wire                   clk;
+  input  wire                   reset;
+  input  wire                   scan_en;
+  input  wire [7:0]             grant_bank_enable;
+  input  wire [7:0]             grant_bank_write;
+  input  wire [63:0]            grant_bank_address;
+  input  wire [1:0]             grant_valid;
+  input  wire [GRANT_WIDTH-1:0] grant_record0;
+  input  wire [GRANT_WIDTH-1:0] grant_record1;
+  input  wire [255:0]           grant_write_depth;
+  output reg  [7:0]             command_bank_enable;
+  output reg  [7:0]             command_bank_write;
+  output reg  [63:0]            command_bank_address;
+  output reg  [1:0]             command_sample_valid;
+  output wire [5:0]             command_sample_corner;
+  output reg  [1:0]             weight_valid;
+  output wire [63:0]            weight;
 
   // --------------------------------------------------------------------------
   // Depth banks, accessed in G
@@ -109,8 +109,8 @@ module ocl_weight_unit (
   // Bin-pair selects
   // --------------------------------------------------------------------------
 
-  wire [2*REC_WIDTH-1:0] lane_record = {grant_record1, grant_record0};
-  wire [1:0]             record_clk;
+  wire [2*GRANT_WIDTH-1:0] lane_record = {grant_record1, grant_record0};
+  wire [1:0]               record_clk;
 
   generate
     for (lane = 0; lane < 2; lane = lane + 1) begin : g_record_gate
@@ -140,7 +140,7 @@ module ocl_weight_unit (
 
         (* keep *)
         always @(posedge record_clk[lane])
-          bin <= lane_record[REC_WIDTH*lane + REC_BIN_LSB +: 5];
+          bin <= lane_record[GRANT_WIDTH*lane + GRANT_BIN_LSB +: 5];
 
         // Codes b and b + 1 are one even and one odd code of the word, so
         // each comes from a 16-way select. The pair is put in order after the
@@ -225,8 +225,8 @@ module ocl_weight_unit (
       // One product fx * fy, kept in carry-save form, gives all four weights
       // with one carry-propagate add each: fx * fy, 64 * fx - fx * fy,
       // 64 * fy - fx * fy and 4096 - 64 * fx - 64 * fy + fx * fy.
-      wire [5:0]  column_fraction = lane_record[REC_WIDTH*lane + REC_FX_LSB +: 6];
-      wire [5:0]  row_fraction    = lane_record[REC_WIDTH*lane + REC_FY_LSB +: 6];
+      wire [5:0]  column_fraction = lane_record[GRANT_WIDTH*lane + GRANT_FX_LSB +: 6];
+      wire [5:0]  row_fraction    = lane_record[GRANT_WIDTH*lane + GRANT_FY_LSB +: 6];
       wire [12:0] column_area     = {1'b0, column_fraction, 6'b000000};
       wire [12:0] row_area        = {1'b0, row_fraction, 6'b000000};
       wire [6:0]  base_count      = 7'd64 - {1'b0, column_fraction} - {1'b0, row_fraction};
@@ -258,9 +258,9 @@ module ocl_weight_unit (
       reg [51:0] bilinear;
 
       always @(posedge record_clk[lane]) begin
-        record_base     <= lane_record[REC_WIDTH*lane + REC_BANK_LSB  +: 3];
-        record_odd      <= lane_record[REC_WIDTH*lane + REC_BIN_LSB];
-        record_shift    <= lane_record[REC_WIDTH*lane + REC_SHIFT_LSB +: 2];
+        record_base     <= lane_record[GRANT_WIDTH*lane + GRANT_BANK_LSB +: 3];
+        record_odd      <= lane_record[GRANT_WIDTH*lane + GRANT_BIN_LSB];
+        record_shift    <= lane_record[GRANT_WIDTH*lane + GRANT_SHIFT_LSB +: 2];
         bilinear[12:0]  <= base_area + product_sum + product_carry;
         bilinear[25:13] <= column_area + ~product_sum + ~product_carry + 13'd2;
         bilinear[38:26] <= row_area + ~product_sum + ~product_carry + 13'd2;
@@ -283,7 +283,7 @@ module ocl_weight_unit (
 
       // Radix-4 digits of fz, registered in G: fz = d0 + 4 * d1 + 16 * fz[3]
       // with d0 and d1 in -2 to 2, so that bilinear * fz takes three rows.
-      wire [3:0] fraction   = lane_record[REC_WIDTH*lane + REC_FZ_LSB +: 4];
+      wire [3:0] fraction   = lane_record[GRANT_WIDTH*lane + GRANT_FZ_LSB +: 4];
       wire [5:0] digit_code = {fraction[2] ^ fraction[1],
                                (fraction[3] & ~fraction[2] & ~fraction[1]) | (~fraction[3] & fraction[2] & fraction[1]),
                                fraction[3],
