@@ -35,7 +35,8 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$clock_tree_options
 
 level_hook cts_post
 

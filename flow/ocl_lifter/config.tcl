@@ -64,6 +64,16 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_wire_layer   M5
 set bank_gate_cell     ICGx4_ASAP7_75t_L
+# The builder's own choice put the clock gates in clusters of four over up to
+# 262 um, and their long leaf nets took chains of slew buffers. Clusters of
+# at most four gates and twelve registers, each within 30 um, and no dummy
+# loads gave 1,597 tree cells in place of 2,568 and 483 ps of mean insertion
+# in place of 534 at the tree stage of clean_build_3's placement, with a
+# wider spread (198 ps against 145) for hold repair to take
+# (runs/clock_tree_1.rst).
+set clock_tree_options {-macro_clustering_size 4 -macro_clustering_max_diameter 30
+                        -sink_clustering_size 12 -sink_clustering_max_diameter 30
+                        -dont_use_dummy_load}
 
 # Repair, in ps
 set setup_margin       20

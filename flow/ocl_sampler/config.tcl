@@ -38,6 +38,14 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_wire_layer   M5
 set bank_gate_cell     ICGx4_ASAP7_75t_L
+# Clusters of at most four gates and twelve registers, each within 30 um,
+# and no dummy loads: against the builder's own choice (gates in fours over
+# 84 um) the tree had 244 cells in place of 465, 280 ps of mean insertion
+# in place of 290 and 62 ps of skew in place of 60, at the tree stage of
+# clean_build_3's placement (runs/clock_tree_1.rst).
+set clock_tree_options {-macro_clustering_size 4 -macro_clustering_max_diameter 30
+                        -sink_clustering_size 12 -sink_clustering_max_diameter 30
+                        -dont_use_dummy_load}
 
 # Repair, in ps
 set setup_margin       20
