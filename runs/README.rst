@@ -64,6 +64,8 @@ clean_build_3          signoff      +38.6     0        +2.7    0         0     5
 handoff_3              handoff      +38.6     0        +2.7    n/a       n/a   540 x 135 um, 44,494 cells
 release_2              signoff      +38.6     0        +2.7    0         0     540 x 135 um, 44,494 cells
 power_breakdown_1      power        n/a       n/a      n/a     n/a       n/a   164.2 mW, clean_build_3
+flow_shift_1           cts          n/a       n/a      n/a     n/a       n/a   20,268 shift endpoints
+clock_tree_1           cts          +1.9      0        -2.4    n/a       n/a   540 x 135 um, 42,657 cells
 =====================  ===========  ========  =======  ======  ========  ====  =====================
 
 The top (``ocl_lifter``) was first synthesized with the partitions as black
@@ -168,4 +170,7 @@ passed (``clean_build_3.rst``); flat timing was run again on it at
 corrected ``shift`` constraints and checks (``handoff_3.rst``) and
 ``release_2`` the ``--release`` runs of both levels on it
 (``release_2.rst``). ``power_breakdown_1`` splits its sign-off power by
-unit, kind and clock gate (``power_breakdown_1.rst``).
+unit, kind and clock gate (``power_breakdown_1.rst``). ``flow_shift_1`` counts the endpoints of the
+flow's ``shift`` session (``flow_shift_1.rst``), and ``clock_tree_1`` tries
+tree settings of both levels on ``clean_build_3``'s placement
+(``clock_tree_1.rst``).
