@@ -33,6 +33,16 @@ port group inside its budget in all four instances
 (`runs/flat_timing_7.rst`), and the hand-off made from it passes every part
 of `make check-handoff` (`runs/handoff_3.rst`).
 
+Release 1.1, which lowers the block's power at the same function, outline,
+pins, clock, modes and budgets, is under way and not yet signed off. Its
+changes so far: the flow times and repairs `shift` as sign-off does
+(`runs/flow_shift_1.rst`), the grant record keeps only the fields that the
+weight unit reads and the projection's output records are clocked only for
+a kept lane (`76edda4`), and the clock trees of both levels are built from
+smaller clusters without dummy loads (`runs/clock_tree_1.rst`). The power
+record of Release 1.0 is `runs/power_breakdown_1.rst`. Every figure below is
+Release 1.0's.
+
 ## Targets and results
 
 The targets of the specification and the figures measured are listed below.
@@ -139,13 +149,14 @@ Open:
 - A plain OpenSTA session with the kit's views and the `shift` SDC as
   written leaves the registers behind the clock gates untimed (3,430 of
   20,268 endpoints); the integration notes give the session that reads the
-  signed-off figures. The flow's own stages read the same views.
+  signed-off figures. The flow's own stages read the same views in Release 1.0; from `b5d7b1d` they read copies without the gates' arc condition and repair hold in `shift` too (`runs/flow_shift_1.rst`).
 - Six mutants of the partition's own draw survive in sign-off (four in the
   bank clock gates, two in lane 1's valid bits); sign-off refuses a bench
   that watches the gates (`bench/inside`), and `make check-gating` catches
   all six outside it (`runs/checks.rst`, section 7).
-- 106 registers (`u_arbiter/grant_record0`) load only the scan chain; they
-  come from the RTL and were left.
+- 106 registers (`u_arbiter/grant_record0`) load only the scan chain in
+  Release 1.0; the RTL of `76edda4` removes them, and no build of it is
+  signed off yet.
 - The locked limits carry the first estimates' size ceilings (`cells`
   34,000 for the top, 46,000 for the partition); the top's 37,204 cells lie
   above its ceiling and within sign-off's bar of 1.5 times it.
