@@ -66,6 +66,7 @@ release_2              signoff      +38.6     0        +2.7    0         0     5
 power_breakdown_1      power        n/a       n/a      n/a     n/a       n/a   164.2 mW, clean_build_3
 flow_shift_1           cts          n/a       n/a      n/a     n/a       n/a   20,268 shift endpoints
 clock_tree_1           cts          +1.9      0        -2.4    n/a       n/a   540 x 135 um, 42,657 cells
+clean_build_4          signoff      +32.8     0        +2.6    0         0     540 x 135 um, 43,171 cells
 =====================  ===========  ========  =======  ======  ========  ====  =====================
 
 The top (``ocl_lifter``) was first synthesized with the partitions as black
@@ -173,4 +174,6 @@ corrected ``shift`` constraints and checks (``handoff_3.rst``) and
 unit, kind and clock gate (``power_breakdown_1.rst``). ``flow_shift_1`` counts the endpoints of the
 flow's ``shift`` session (``flow_shift_1.rst``), and ``clock_tree_1`` tries
 tree settings of both levels on ``clean_build_3``'s placement
-(``clock_tree_1.rst``).
+(``clock_tree_1.rst``). ``clean_build_4`` is ``make signoff`` at
+``b40fe48`` from an empty build folder with those changes: 161.2 mW, not a
+release (``clean_build_4.rst``).

@@ -3,7 +3,7 @@ ocl_lifter,bench_cycles,27237
 ocl_lifter,bench_result_latency_cycles,9
 ocl_lifter,bench_tile_load_cycles,512
 ocl_lifter,bench_voxels_per_kilocycle,1819
-ocl_lifter,cell_area_um2,7241.65
+ocl_lifter,cell_area_um2,7049.36
 ocl_lifter,core_area_um2,72172.2
 ocl_lifter,die_area_um2,72900
 ocl_lifter,excepted_endpoints,0

@@ -12,15 +12,18 @@ channels in eight feature banks.
 
 ![Routed top level](doc/layout.png)
 
-The picture shows the routed top of `clean_build_2` (`make signoff` at
-commit `5cbdc3a` from an empty build folder, drawn by `make picture` from
-its final database; the routed database of `clean_build_3` is byte for byte
-the same): the four partitions (brown), the eight depth banks in four facing
+The picture shows the routed top of `clean_build_4` (`make signoff` at
+commit `b40fe48` from an empty build folder, drawn by `make picture` from
+its final database), the first build of Release 1.1, which is not signed
+off: the four partitions (brown), the eight depth banks in four facing
 pairs along the north edge (grey), the top's cells in the centre and the
 channels (blue), and the rows below and above the partitions that hold the
-port buffers.
+port buffers. Release 1.0's floorplan is the same.
 
-Both levels are signed off from one clean build. In `clean_build_3` (`make
+Release 1.0 is signed off at both levels from one clean build. The head of
+this repository builds the design of Release 1.1, which is not signed off;
+Release 1.0 is rebuilt by `git checkout 3a92897` and then `make signoff`.
+In `clean_build_3` (`make
 signoff` at `3a92897`, every stage built from an empty build folder, exit
 status 0, `runs/clean_build_3.rst`) the whole sign-off run of the partition
 `ocl_sampler` ends in SIGNOFF PASS, 29 checks, that of the top `ocl_lifter`
@@ -34,14 +37,20 @@ port group inside its budget in all four instances
 of `make check-handoff` (`runs/handoff_3.rst`).
 
 Release 1.1, which lowers the block's power at the same function, outline,
-pins, clock, modes and budgets, is under way and not yet signed off. Its
-changes so far: the flow times and repairs `shift` as sign-off does
+pins, clock, modes and budgets, is under way and not signed off. Its first
+build, `clean_build_4` (`make signoff` at `b40fe48`, `runs/clean_build_4.rst`),
+holds three changes: the flow times and repairs `shift` as sign-off does
 (`runs/flow_shift_1.rst`), the grant record keeps only the fields that the
 weight unit reads and the projection's output records are clocked only for
 a kept lane (`76edda4`), and the clock trees of both levels are built from
-smaller clusters without dummy loads (`runs/clock_tree_1.rst`). The power
-record of Release 1.0 is `runs/power_breakdown_1.rst`. Every figure below is
-Release 1.0's.
+smaller clusters without dummy loads (`runs/clock_tree_1.rst`). It gives
+161.2 mW (1.0: 164.2 mW, target 155.8 mW) and a mean top insertion of 446
+ps at SS (target 400), with the partition SIGNOFF PASS and the top failing
+only the `record` check of its cell area (renewed since). It misses the
+1.1 targets of skew (152 ps, target 100), top setup (+32.8 ps against 1.0's
++38.6 ps) and flat timing (four port groups up to 10.1 ps outside their
+budgets), so it is not a release. The power record of Release 1.0 is
+`runs/power_breakdown_1.rst`. Every figure below is Release 1.0's.
 
 ## Targets and results
 
@@ -132,6 +141,18 @@ Closed:
   section 12) with its record.
 
 Open:
+- Release 1.1 is not built. Its first build (`runs/clean_build_4.rst`, one
+  attempt) misses: block power 161.2 mW against 155.8 mW; mean top
+  insertion 446 ps at SS against 400 ps; skew 152 ps against 100 ps; top
+  setup +32.8 ps against 1.0's +38.6 ps (the `rst_n` budget into
+  `u_arbiter/acc_voxel`); flat timing, with four port groups of
+  `u_sampler0` and `u_sampler3` up to 10.1 ps outside their budgets. The
+  figures point next to the top tree's 904 BUFx12 cells (2.64 mW) and the
+  builder's `delaybuf` chains (177 ps on the latest gate branch), and to the
+  partitions' 320 free `feature_delay` registers each
+  (`runs/power_breakdown_1.rst`). No `--release` run, hand-off or further
+  M4.S.2 draws (`--seed`) were made for 1.1, and the integration notes keep
+  Release 1.0's clock and power figures.
 - M4.S.2 at the top (`signoff/pending`, `tool:`): each partition bar lies on
   a bank supply pin, which the bank's abstract ends 24 nm from a signal pin
   at the same height, so the routed wire on that pin reads 36 nm from the
@@ -164,7 +185,8 @@ Open:
 ## Release 1.0
 
 Release 1.0 is the build of `clean_build_3`: `make signoff` at commit
-`3a92897` from an empty build folder (exit 0, both levels SIGNOFF PASS,
+`3a92897` from an empty build folder (rebuilt by `git checkout 3a92897`
+and then `make signoff`) (exit 0, both levels SIGNOFF PASS,
 every own check passed), then `signoff run --release` once on each level of
 that build (`runs/release_2.rst`: partition SIGNOFF PASS, 29 checks; top
 SIGNOFF PASS, 30 checks, with the M4.S.2 `tool:` row in `signoff/pending`),
