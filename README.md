@@ -141,7 +141,7 @@ Closed:
   section 12) with its record.
 
 Open:
-- Release 1.1 is not built. Its first build (`runs/clean_build_4.rst`, one
+- Release 1.1 is not signed off. Its first build (`runs/clean_build_4.rst`, one
   attempt) misses: block power 161.2 mW against 155.8 mW; mean top
   insertion 446 ps at SS against 400 ps; skew 152 ps against 100 ps; top
   setup +32.8 ps against 1.0's +38.6 ps (the `rst_n` budget into
@@ -185,9 +185,9 @@ Open:
 ## Release 1.0
 
 Release 1.0 is the build of `clean_build_3`: `make signoff` at commit
-`3a92897` from an empty build folder (rebuilt by `git checkout 3a92897`
-and then `make signoff`) (exit 0, both levels SIGNOFF PASS,
-every own check passed), then `signoff run --release` once on each level of
+`3a92897` from an empty build folder (exit 0, both levels SIGNOFF PASS,
+every own check passed; rebuilt by `git checkout 3a92897` and then
+`make signoff`), then `signoff run --release` once on each level of
 that build (`runs/release_2.rst`: partition SIGNOFF PASS, 29 checks; top
 SIGNOFF PASS, 30 checks, with the M4.S.2 `tool:` row in `signoff/pending`),
 and `make handoff HANDOFF_RUN=clean_build_3` at `bcff12a`, whose flow,
