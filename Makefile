@@ -16,7 +16,7 @@ include $(wildcard mk/*.mk)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: check-lock bench-lifter bench-sampler check-gating ci-flow early-sampler early-lifter check-floorplan
+ci: check-lock bench-lifter bench-sampler check-gating check-feature-delay check-feature-delay-fault ci-flow early-sampler early-lifter check-floorplan
 
 check-lock:
 	signoff lock
@@ -45,7 +45,7 @@ signoff: gds-ocl_sampler views-ocl_sampler gds-ocl_lifter views-ocl_lifter
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: checks check-floorplan-ocl_sampler check-floorplan-ocl_lifter check-bump-sources flat-timing \
+own-checks: checks check-feature-delay check-floorplan-ocl_sampler check-floorplan-ocl_lifter check-bump-sources flat-timing \
             check-pad-markers
 
 # ----------------------------------------------------------------------------

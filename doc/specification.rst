@@ -399,6 +399,16 @@ rule. ``make check-gating`` builds the same testbench with checks bound to the
 SRAM models and the clock gate cell, and every one of its runs holds both
 rules.
 
+The feature write path holds each beat for five cycles in five stage
+registers. The first takes the pins in every cycle. The second is clocked
+only in a cycle in which it differs from the first, and each later stage only
+in the cycle after the stage before it was clocked, and in every cycle of the
+internal reset. A stage that is not clocked then already holds the beat of
+the stage before it, so the banks see the same beat in every cycle as behind
+a free shift register. ``make check-feature-delay`` compares the write beat
+with a free shift register while every bit of the comparison changes alone,
+and ``make check-gating`` holds the rule as an assertion in all its runs.
+
 The size is set by ``CHANNELS``. The bank word is ``8 * CHANNELS`` bits, the
 load width ``64 * CHANNELS + 256``, the result width ``128 * CHANNELS``. The
 accepted range is 3 to 6. A value of 5 or 6 needs a wider macro than the
@@ -731,6 +741,9 @@ holds up to two kept samples (lane 0 first) or one mark. The queue raises
 The projection's output records are clocked only for a kept lane, and lane
 0's also for a mark, so the record of a lane that is not valid keeps its last
 value. The queue reads a record only together with its valid or mark bit.
+The arbiter's depth word register, which feeds only the depth banks' write
+data, is clocked only at the end of a cycle with a load write, so it changes
+only with a write to the banks.
 
 The tile fold unit folds the tile origin and the bin mapping into the matrix
 columns with a bit-serial engine, which saves every multiplier of the

@@ -216,3 +216,37 @@ check-pad-markers:
 	  CHECK_RULE=M4.S.2 CHECK_MACRO=fakeram7_256x32 CHECK_LAYER=M4 \
 	  $(OPENROAD) -python scripts/check_pad_markers.py \
 	  || { echo "check-pad-markers: FAIL"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Feature write delay
+# ----------------------------------------------------------------------------
+# The partition's gated feature stages against a free shift register, with
+# every bit of the stage comparison changing alone (tests/feature_delay).
+# The fault case tests/cases/feature_stage_bit.sed leaves bit 9 out of the
+# comparison, and the check must then fail.
+FEATURE_DIR := $(CHECK_DIR)/feature_delay
+
+define feature_delay_run
+	@mkdir -p $(FEATURE_DIR)/$(1)
+	iverilog -g2012 -DFUNCTIONAL -Irtl -o $(FEATURE_DIR)/$(1)/bench $(SIM_MODELS) \
+	  $(filter-out %/ocl_sampler.v,$(RTL_ocl_sampler)) $(2) tests/feature_delay/feature_delay_tb.v \
+	  > $(FEATURE_DIR)/$(1)/build.log 2>&1 || { cat $(FEATURE_DIR)/$(1)/build.log; echo "check-feature-delay: FAIL, the bench did not build"; exit 1; }
+	timeout 300 vvp -n $(FEATURE_DIR)/$(1)/bench > $(FEATURE_DIR)/$(1)/run.log 2>&1 || true
+endef
+
+.PHONY: check-feature-delay check-feature-delay-fault
+check-feature-delay:
+	$(call feature_delay_run,design,rtl/ocl_sampler.v)
+	@grep -q "^FEATURE DELAY PASS" $(FEATURE_DIR)/design/run.log \
+	  && { tail -1 $(FEATURE_DIR)/design/run.log; echo "check-feature-delay: passed"; } \
+	  || { tail -8 $(FEATURE_DIR)/design/run.log; echo "check-feature-delay: FAIL"; exit 1; }
+
+check-feature-delay-fault:
+	@mkdir -p $(FEATURE_DIR)/fault
+	sed -f tests/cases/feature_stage_bit.sed rtl/ocl_sampler.v > $(FEATURE_DIR)/fault/ocl_sampler.v
+	@! cmp -s rtl/ocl_sampler.v $(FEATURE_DIR)/fault/ocl_sampler.v \
+	  || { echo "check-feature-delay-fault: FAIL, the case changes nothing"; exit 1; }
+	$(call feature_delay_run,fault,$(FEATURE_DIR)/fault/ocl_sampler.v)
+	@grep -q "^FEATURE DELAY FAIL" $(FEATURE_DIR)/fault/run.log \
+	  && { tail -1 $(FEATURE_DIR)/fault/run.log; echo "check-feature-delay-fault: passed, the check failed on the fault"; } \
+	  || { tail -3 $(FEATURE_DIR)/fault/run.log; echo "check-feature-delay-fault: FAIL, the check did not see the fault"; exit 1; }

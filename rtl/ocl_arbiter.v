@@ -5,6 +5,7 @@ module ocl_arbiter (
   clk,
   reset,
   rst_n,
+  scan_en,
   head0_valid,
   head0_mark,
   head0_record,
@@ -42,6 +43,7 @@ module ocl_arbiter (
   input  wire                   clk;
   input  wire                   reset;
   input  wire                   rst_n;
+  input  wire                   scan_en;
 
   input  wire                   head0_valid;
   input  wire                   head0_mark;
@@ -173,10 +175,24 @@ module ocl_arbiter (
   endgenerate
 
   always @(posedge clk) begin
-    grant_record0     <= grant_fields(head0_record);
-    grant_record1     <= grant_fields(head1_record);
-    grant_write_depth <= write_depth;
+    grant_record0 <= grant_fields(head0_record);
+    grant_record1 <= grant_fields(head1_record);
   end
+
+  // The depth banks take the depth word only in a cycle that writes them,
+  // so its register is clocked only at the end of a cycle with a load write.
+  wire depth_clk;
+
+  ocl_clock_gate u_depth_gate (
+    .clk       (clk),
+    .reset     (reset),
+    .enable    (|write_mask),
+    .scan_en   (scan_en),
+    .gated_clk (depth_clk)
+  );
+
+  always @(posedge depth_clk)
+    grant_write_depth <= write_depth;
 
   // Request port
   always @(posedge clk) begin

@@ -250,6 +250,7 @@ module ocl_lifter #(
     .clk                (clk),
     .reset              (reset),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .head0_valid        (head0_valid),
     .head0_mark         (head0_mark),
     .head0_record       (head0_record),

@@ -62,12 +62,73 @@ module ocl_sampler #(
   // --------------------------------------------------------------------------
 
   // A beat on the pins in cycle t is written with the command held in t + 5,
-  // so the slice passes five registers and the oldest one feeds the banks.
-  reg  [5*PIXEL-1:0] feature_delay;
+  // so the slice passes five stage registers and the last one feeds the
+  // banks. Stage 0 takes the pins in every cycle. Stage 1 is clocked only
+  // when stage 0 differs from it, and each later stage only in the cycle
+  // after the stage before it was clocked: a stage that is not clocked
+  // already holds what the stage before it holds, so every stage carries
+  // the same beat in every cycle as a free shift register would.
+  wire [5*PIXEL-1:0] feature_delay;
   wire [PIXEL-1:0]   write_beat = feature_delay[4*PIXEL +: PIXEL];
 
+  reg  [PIXEL-1:0]   feature_stage0;
+
   always @(posedge clk)
-    feature_delay <= {feature_delay[4*PIXEL-1:0], feature_data};
+    feature_stage0 <= feature_data;
+
+  assign feature_delay[0 +: PIXEL] = feature_stage0;
+
+  // stage_open[k - 1] enables stage k; stages 2 to 4 follow stage 1 by one
+  // to three cycles.
+  wire       stage1_open = |(feature_delay[0 +: PIXEL] ^ feature_delay[PIXEL +: PIXEL]);
+  reg  [2:0] stage_opened;
+  wire [3:0] stage_open = {stage_opened, stage1_open};
+
+  always @(posedge clk)
+    if (reset)
+      stage_opened <= 3'b111;
+    else
+      stage_opened <= {stage_opened[1:0], stage1_open};
+
+  genvar stage;
+
+  generate
+    for (stage = 1; stage < 5; stage = stage + 1) begin : g_feature_stage
+      wire            stage_clk;
+      reg [PIXEL-1:0] stage_data;
+
+      ocl_clock_gate u_stage_gate (
+        .clk       (clk),
+        .reset     (reset),
+        .enable    (stage_open[stage-1]),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clk)
+      );
+
+      always @(posedge stage_clk)
+        stage_data <= feature_delay[(stage-1)*PIXEL +: PIXEL];
+
+      assign feature_delay[stage*PIXEL +: PIXEL] = stage_data;
+    end
+  endgenerate
+
+`ifdef OCL_GATE_CHECKS
+  // Once a reset has been seen, a closed stage must already hold the beat
+  // of the stage before it.
+  integer check_stage;
+  reg     reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen && reset === 1'b0 && !scan_en)
+      for (check_stage = 1; check_stage < 5; check_stage = check_stage + 1)
+        if (!stage_open[check_stage-1] &&
+            feature_delay[check_stage*PIXEL +: PIXEL] !== feature_delay[(check_stage-1)*PIXEL +: PIXEL])
+          $error("feature stage %0d closed while it differs from stage %0d", check_stage, check_stage - 1);
+`endif
 
   // --------------------------------------------------------------------------
   // Feature banks
