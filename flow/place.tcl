@@ -33,6 +33,17 @@ estimate_parasitics -placement
 # too while its case is lifted; the clock port is left to the tree.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+# A level can give an input port that feeds many loads a stronger buffer
+# (port_buffer_cells: port and master).
+if {[info exists port_buffer_cells]} {
+  foreach {port master} $port_buffer_cells {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+      set name [[$iterm getInst] getName]
+      replace_cell $name $master
+      puts "Port buffer of $port: $name takes $master"
+    }
+  }
+}
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect

@@ -108,14 +108,28 @@ proc timed_endpoints {} {
 # uncertainty in place of the clock's, so that repair leaves their inputs
 # more hold than other endpoints.
 proc flow_margins {} {
-  if {![info exists ::macro_hold_uncertainty_ps]} return
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property [$pin instance] ref_name] in $::macro_names} {
-      lappend pins $pin
+  if {[info exists ::macro_hold_uncertainty_ps]} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property [$pin instance] ref_name] in $::macro_names} {
+        lappend pins $pin
+      }
+    }
+    set_clock_uncertainty -hold $::macro_hold_uncertainty_ps $pins
+  }
+  # The same for the hardened blocks' clock pins, where a level sets
+  # block_hold_uncertainty_ps
+  if {[info exists ::block_hold_uncertainty_ps]} {
+    set pins {}
+    foreach {block view} $::block_views {
+      foreach inst [get_cells -hierarchical -filter "ref_name == $block"] {
+        lappend pins [get_pins [get_full_name $inst]/clk]
+      }
+    }
+    if {[llength $pins]} {
+      set_clock_uncertainty -hold $::block_hold_uncertainty_ps $pins
     }
   }
-  set_clock_uncertainty -hold $::macro_hold_uncertainty_ps $pins
 }
 
 # ----------------------------------------------------------------------------

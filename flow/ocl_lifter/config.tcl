@@ -55,6 +55,13 @@ set band_strap_inset   0.1
 # (flow/ocl_lifter/pdn.tcl).
 set grid_halo_y        0.27
 
+# Port buffers
+# rst_n feeds the partitions and every register that takes the raw reset;
+# the placement's BUFx2 drove it at 108 ps of slew at global route of
+# clean_build_5 (the flow of clean_build_4), on the worst setup paths (rst_n
+# to u_arbiter/acc_voxel) and on the partitions' reset budget.
+set port_buffer_cells {rst_n BUFx12_ASAP7_75t_L}
+
 # Scan and placement
 set scan_chains     8
 set place_density   0.55
@@ -85,6 +92,12 @@ set slew_margin        30
 # top of top_route_5 (-10.0 ps at 5 endpoints), so repair gives their clock
 # pins 28 ps of hold uncertainty, the constraints' 8 ps and those 20.
 set macro_hold_uncertainty_ps 28
+# The partitions' inputs met the timing views' hold at the routed top of
+# clean_build_4 but missed the budgets' hold in flat timing by up to 10.1 ps
+# (u_sampler3 bank_* and scan_in*, u_sampler0 scan_in*), so repair gives the
+# partitions' clock pins 20 ps of hold uncertainty, the constraints' 8 ps
+# and 12 more.
+set block_hold_uncertainty_ps 20
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Hold buffers near the partition pins find their nearest free rows in the

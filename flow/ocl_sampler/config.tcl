@@ -13,6 +13,10 @@ set synth_period_ps 909
 
 # Floorplan
 set die_height         131.0
+# The released outline (doc/integration.rst, section 3): 76.896 um held 52% of scan-sized
+# cells and macros at Release 1.0; the feature stage gates of 1.1 would
+# widen a die sized by target_utilization to 77.328 um.
+set die_width          76.896
 set core_margin        0.54
 set target_utilization 0.52
 set bank_channel       5.4
@@ -48,7 +52,10 @@ set clock_tree_options {-macro_clustering_size 4 -macro_clustering_max_diameter 
                         -dont_use_dummy_load}
 
 # Repair, in ps
-set setup_margin       20
+# The repair aims 25 ps above the setup floor: the flow's 20 left +32.3 ps
+# at sign-off with the feature stage gates, against the specification's
+# +30.8 (the early sign-off of a8e05e2).
+set setup_margin       25
 set hold_margin        10
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

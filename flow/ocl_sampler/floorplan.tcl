@@ -7,10 +7,12 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set bank_master [[ord::get_db] findMaster fakeram7_256x32]
 
 # ----------------------------------------------------------------------------
-# Die from the target utilization
+# Die
 # ----------------------------------------------------------------------------
 # The height is fixed by the strip. The width holds cells and macros at the
-# target utilization, with every flop counted at its scan twin's size.
+# target utilization, with every flop counted at its scan twin's size, unless
+# the level fixes it (die_width): the outline is part of the interface once
+# released, and the utilization then follows the cells.
 set flop_growth [expr {[[[ord::get_db] findMaster $scan_flop] getWidth] \
   - [[[ord::get_db] findMaster $plain_flop] getWidth]}]
 set used_area 0.0
@@ -26,9 +28,12 @@ set used_area [expr {$used_area / $micron / $micron}]
 
 set core_height [expr {$die_height - 2 * $core_margin}]
 set core_width  [expr {$used_area / $target_utilization / $core_height}]
-set die_width   [expr {ceil(($core_width + 2 * $core_margin) / 0.432) * 0.432}]
-puts [format "Cell and macro area %.1f um2, die %.3f x %.3f um" \
-  $used_area $die_width $die_height]
+if {![info exists die_width]} {
+  set die_width [expr {ceil(($core_width + 2 * $core_margin) / 0.432) * 0.432}]
+}
+puts [format "Cell and macro area %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
+  $used_area $die_width $die_height \
+  [expr {100.0 * $used_area / (($die_width - 2 * $core_margin) * $core_height)}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
