@@ -81,6 +81,9 @@ set bank_gate_cell     ICGx4_ASAP7_75t_L
 set clock_tree_options {-macro_clustering_size 4 -macro_clustering_max_diameter 30
                         -sink_clustering_size 12 -sink_clustering_max_diameter 30
                         -dont_use_dummy_load}
+# The builder's delay buffers come out before the branch balance
+# (flow/ocl_lifter/cts_post.tcl, runs/clock_tree_2.rst).
+set remove_delay_buffers 1
 
 # Repair, in ps
 set setup_margin       20

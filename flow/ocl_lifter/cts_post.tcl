@@ -6,6 +6,38 @@ set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Builder's delay buffers
+# ----------------------------------------------------------------------------
+# The tree builder delays its tree of clock gates and its tree of free
+# registers against each other with chains of delay buffers (delaybuf_*),
+# from its own estimate. The branch balance below delays every branch to the
+# latest one anyway, from the timer's arrivals, so the chains only lengthen
+# the latest branches: without them the tree stage of clean_build_5's
+# placement read 488 ps of mean insertion in place of 496, and 113 ps of
+# spread over the registers in place of 183. Each chain's loads move to its
+# input net.
+if {[info exists remove_delay_buffers] && $remove_delay_buffers} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set in_net  [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    foreach bterm [$out_net getBTerms] {
+      error "delay buffer [$inst getName] drives port [$bterm getName]"
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr removed
+  }
+  puts "Clock delay buffers removed: $removed"
+}
+
+# ----------------------------------------------------------------------------
 # Partition clock feed
 # ----------------------------------------------------------------------------
 # The partition clock pins were taken off the clock net ahead of the tree, so
