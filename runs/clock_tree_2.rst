@@ -55,6 +55,8 @@ G      E, ``-tree_buf BUFx8``                          521.3  628.7  161.2   405
 J      builder's ``delaybuf`` cells removed            487.8  559.4  112.7   507    904      12.4
 I      J, and gates with registers over more than      487.5  549.2  104.6   1,582  1,245    15.8
        40 um split into copies near each group
+K      J, and a BUFx16f at the clock port ahead of     573.9  745.5  244.8
+       the builder's root
 =====  ==============================================  =====  =====  ======  =====  =======  =======
 
 Bal. cells are the cells of the flow's four balance rounds.
@@ -73,6 +75,10 @@ Bal. cells are the cells of the flow's four balance rounds.
   latest branch at 489 ps. The top tree's own path to a gate reaches 316 ps
   before any gate. I took five times the balance cells and 30% more clock
   power, and was dropped.
+- A strong buffer at the port (K), meant to replace the two slew buffers
+  between the port and the root, made the builder add 63 ``delaybuf``
+  cells and leave 129 sinks over 50 ps of slew before the flow's rounds;
+  it was dropped.
 
 4. Leakage
 ==========
