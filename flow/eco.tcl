@@ -32,6 +32,129 @@ puts [format "Before: setup %.1f ps, hold %.1f ps" \
 level_hook eco_pre
 
 # ----------------------------------------------------------------------------
+# Hold buffers on setup paths
+# ----------------------------------------------------------------------------
+# Earlier stages repair hold on placement and global route estimates, and
+# some hold buffers end with far more hold slack than they need: the routed
+# partition of clean_build_6 kept three HB4 cells on a feature input, with
+# 56 ps of hold slack left at FF, on the path of its worst setup slack
+# (+28.9 ps against the specification's +30.8 ps). Where a level sets
+# eco_setup_margin_ps, each hold buffer on a path below that setup slack is
+# taken out, worst path first, and put back unless the hold slack at its
+# loads stays at least hold_keep_ps in both modes. The nets that it joined
+# lose their wires and are routed again below.
+proc hold_buffer_loads {inst} {
+  set out [[$inst findITerm Y] getNet]
+  return [lmap iterm [$out getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+}
+
+proc take_out_buffer {inst} {
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set record [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getOrient] $in_net [$out_net getName] \
+    [lmap iterm [hold_buffer_loads $inst] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  foreach iterm [hold_buffer_loads $inst] {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return $record
+}
+
+proc put_back_buffer {record} {
+  set block [ord::get_db_block]
+  lassign $record name master location orient in_net out_name loads
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block $out_name]
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm Y] connect $out_net
+  foreach load $loads {
+    lassign $load load_inst load_pin
+    set iterm [[$block findInst $load_inst] findITerm $load_pin]
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+}
+
+proc worst_hold_at {records} {
+  set block [ord::get_db_block]
+  set worst 1e9
+  foreach record $records {
+    foreach load [lindex $record 6] {
+      lassign $load load_inst load_pin
+      set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $load_inst]/$load_pin"]
+      if {![llength $pin]} continue
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc trim_hold_buffers {} {
+  global eco_setup_margin_ps hold_keep_ps
+  set trimmed {}
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} [$inst getName]]/Y"]
+    if {![llength $pin]} continue
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $eco_setup_margin_ps} {
+      lappend candidates [list [$inst getName] $slack]
+    }
+  }
+  # No two buffers of one chain are taken out, so that each can be put back
+  # on its own.
+  set joined_nets {}
+  set joined_loads {}
+  foreach candidate [lsort -real -index 1 $candidates] {
+    set inst [[ord::get_db_block] findInst [lindex $candidate 0]]
+    if {[[$inst findITerm Y] getNet] in $joined_nets || [$inst getName] in $joined_loads} continue
+    set record [take_out_buffer $inst]
+    if {[worst_hold_at [list $record]] < $hold_keep_ps} {
+      put_back_buffer $record
+    } else {
+      lappend trimmed $record
+      lappend joined_nets [lindex $record 4]
+      foreach load [lindex $record 6] {
+        lappend joined_loads [lindex $load 0]
+      }
+    }
+  }
+  # The same loads in shift
+  read_mode shift
+  set kept {}
+  foreach record $trimmed {
+    if {[worst_hold_at [list $record]] < $hold_keep_ps} {
+      put_back_buffer $record
+    } else {
+      lappend kept $record
+    }
+  }
+  read_mode func
+  set trimmed $kept
+  puts [format "Hold buffers on paths below %.0f ps of setup: %d, taken out: %d; setup %.1f ps, hold %.1f ps" \
+    $eco_setup_margin_ps [llength $candidates] [llength $trimmed] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  foreach record $trimmed {
+    set net [lindex $record 4]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [llength $trimmed]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Pins whose nets lose their wires besides those of the changed cells: the
@@ -62,7 +185,9 @@ proc unroute_pins {iterms} {
 # Only new and resized cells may move. Every other cell is locked for the
 # legalization, and the nets of what moved or changed lose their wires, so
 # that the incremental routes reach them.
-if {[violations]} {
+set eco_setup_short [expr {[info exists eco_setup_margin_ps] \
+  && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin_ps}]
+if {[violations] || $eco_setup_short} {
   set block [ord::get_db_block]
   set placed {}
   foreach inst [$block getInsts] {
@@ -70,6 +195,9 @@ if {[violations]} {
   }
 
   global_route -start_incremental
+  if {$eco_setup_short} {
+    trim_hold_buffers
+  }
 
   repair_all 0 2
 

@@ -57,6 +57,12 @@ set clock_tree_options {-macro_clustering_size 4 -macro_clustering_max_diameter 
 # +30.8 (the early sign-off of a8e05e2).
 set setup_margin       25
 set hold_margin        10
+# The ECO takes out hold buffers on paths below eco_setup_margin_ps of setup
+# slack where the hold slack at their loads stays at least hold_keep_ps
+# (flow/eco.tcl): the earlier stages' hold buffers can stand on the worst
+# paths with hold slack to spare.
+set eco_setup_margin_ps 40
+set hold_keep_ps        12
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing. Clock nets start at M4: on M2 and M3 the leaf net of
