@@ -67,6 +67,10 @@ power_breakdown_1      power        n/a       n/a      n/a     n/a       n/a   1
 flow_shift_1           cts          n/a       n/a      n/a     n/a       n/a   20,268 shift endpoints
 clock_tree_1           cts          +1.9      0        -2.4    n/a       n/a   540 x 135 um, 42,657 cells
 clean_build_4          signoff      +32.8     0        +2.6    0         0     540 x 135 um, 43,171 cells
+clock_tree_2           cts          n/a       n/a      n/a     n/a       n/a   540 x 135 um, clean_build_5
+feature_gates_1        signoff      +32.3     0        +5.3    0         0     77.3 x 131 um, 25.94 mW
+clean_build_6          signoff      +28.9     0        +3.1    0         0     76.9 x 131 um, 26.03 mW
+clean_build_7          signoff      +31.4     0        +2.9    0         0     540 x 135 um, 160.25 mW
 =====================  ===========  ========  =======  ======  ========  ====  =====================
 
 The top (``ocl_lifter``) was first synthesized with the partitions as black
@@ -176,4 +180,12 @@ flow's ``shift`` session (``flow_shift_1.rst``), and ``clock_tree_1`` tries
 tree settings of both levels on ``clean_build_3``'s placement
 (``clock_tree_1.rst``). ``clean_build_4`` is ``make signoff`` at
 ``b40fe48`` from an empty build folder with those changes: 161.2 mW, not a
-release (``clean_build_4.rst``).
+release (``clean_build_4.rst``). ``clock_tree_2`` tries further tree settings on the placement
+of ``clean_build_5`` (``make signoff`` at ``8a74c13``, stopped after its
+placement and tree stage) and measures the cells' leakage
+(``clock_tree_2.rst``); ``feature_gates_1`` checks the feature stage gates
+and builds the partition alone with them (``feature_gates_1.rst``).
+``clean_build_6`` (``1009c7e``) was stopped in the top's ECO, and its row
+gives the partition's sign-off (``clean_build_6.rst``). ``clean_build_7``
+(``0eae3fe``) is the third build of Release 1.1: 160.25 mW, not a release
+(``clean_build_7.rst``).

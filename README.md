@@ -12,9 +12,9 @@ channels in eight feature banks.
 
 ![Routed top level](doc/layout.png)
 
-The picture shows the routed top of `clean_build_4` (`make signoff` at
-commit `b40fe48` from an empty build folder, drawn by `make picture` from
-its final database), the first build of Release 1.1, which is not signed
+The picture shows the routed top of `clean_build_7` (`make signoff` at
+commit `0eae3fe` from an empty build folder, drawn by `make picture` from
+its final database), the third build of Release 1.1, which is not signed
 off: the four partitions (brown), the eight depth banks in four facing
 pairs along the north edge (grey), the top's cells in the centre and the
 channels (blue), and the rows below and above the partitions that hold the
@@ -37,19 +37,29 @@ port group inside its budget in all four instances
 of `make check-handoff` (`runs/handoff_3.rst`).
 
 Release 1.1, which lowers the block's power at the same function, outline,
-pins, clock, modes and budgets, is under way and not signed off. Its first
-build, `clean_build_4` (`make signoff` at `b40fe48`, `runs/clean_build_4.rst`),
-holds three changes: the flow times and repairs `shift` as sign-off does
-(`runs/flow_shift_1.rst`), the grant record keeps only the fields that the
-weight unit reads and the projection's output records are clocked only for
-a kept lane (`76edda4`), and the clock trees of both levels are built from
-smaller clusters without dummy loads (`runs/clock_tree_1.rst`). It gives
-161.2 mW (1.0: 164.2 mW, target 155.8 mW) and a mean top insertion of 446
-ps at SS (target 400), with the partition SIGNOFF PASS and the top failing
-only the `record` check of its cell area (renewed since). It misses the
-1.1 targets of skew (152 ps, target 100), top setup (+32.8 ps against 1.0's
-+38.6 ps) and flat timing (four port groups up to 10.1 ps outside their
-budgets), so it is not a release. The power record of Release 1.0 is
+pins, clock, modes and budgets, is under way and not signed off. Three
+builds were made from an empty build folder:
+
+- `clean_build_4` (`b40fe48`, `runs/clean_build_4.rst`): the flow's `shift`
+  session, the grant record and projection record gates, smaller clock
+  tree clusters. 161.2 mW.
+- `clean_build_6` (`1009c7e`, `runs/clean_build_6.rst`): the feature stage
+  and depth word gates (`runs/feature_gates_1.rst`), the partition's
+  outline held, a BUFx12 on `rst_n`, hold uncertainty on the partitions'
+  clock pins, the tree builder's delay buffers taken out
+  (`runs/clock_tree_2.rst`). Its top's ECO was killed for memory.
+- `clean_build_7` (`0eae3fe`, `runs/clean_build_7.rst`): the same and the
+  ECO's removal of spare hold buffers on the partition's worst paths.
+  160.25 mW; mean top insertion 464 ps at SS, skew 148.8 ps, top setup
+  +31.4 ps, partition setup +32.5 ps; both levels pass every check but
+  `record` (power and wire length, which 1.1 moves; the top's `levels`
+  follows the partition's verdict); flat timing misses three port groups.
+
+Against the 1.1 targets, power (155.8 mW), top insertion (400 ps), skew
+(100 ps), top setup (+38.6 ps) and flat timing are still missed, so no
+build is a release. The standard cells leak 0.19 mW in all, so a
+threshold swap cannot close the power gap (`runs/clock_tree_2.rst`,
+section 4). The power record of Release 1.0 is
 `runs/power_breakdown_1.rst`. Every figure below is Release 1.0's.
 
 ## Targets and results
@@ -141,18 +151,30 @@ Closed:
   section 12) with its record.
 
 Open:
-- Release 1.1 is not signed off. Its first build (`runs/clean_build_4.rst`, one
-  attempt) misses: block power 161.2 mW against 155.8 mW; mean top
-  insertion 446 ps at SS against 400 ps; skew 152 ps against 100 ps; top
-  setup +32.8 ps against 1.0's +38.6 ps (the `rst_n` budget into
-  `u_arbiter/acc_voxel`); flat timing, with four port groups of
-  `u_sampler0` and `u_sampler3` up to 10.1 ps outside their budgets. The
-  figures point next to the top tree's 904 BUFx12 cells (2.64 mW) and the
-  builder's `delaybuf` chains (177 ps on the latest gate branch), and to the
-  partitions' 320 free `feature_delay` registers each
-  (`runs/power_breakdown_1.rst`). No `--release` run, hand-off or further
-  M4.S.2 draws (`--seed`) were made for 1.1, and the integration notes keep
-  Release 1.0's clock and power figures.
+- Release 1.1 is not signed off. Its best build, `clean_build_7`
+  (`runs/clean_build_7.rst`), misses: block power 160.25 mW against 155.8
+  mW; mean top insertion 464 ps at SS against 400 ps (`clean_build_4`:
+  446); skew 148.8 ps against 100 ps; top setup +31.4 ps against 1.0's
+  +38.6 ps (internal projection paths at the flow's repair margin of 20
+  ps); flat timing, with `u_sampler3` `rst_n` setup 26.2 ps, `u_sampler3`
+  `scan_in*` hold 6.0 ps and `u_sampler1` `feature_data*` setup 0.3 ps
+  outside their budgets. The ECO makes the partitions' clocks up to 20.5 ps
+  earlier to reach their leads, which moves the reset's arrival past its
+  budget. The tree settings tried and their figures are in
+  `runs/clock_tree_1.rst` and `runs/clock_tree_2.rst`: smaller tree buffers
+  cost insertion, and no setting of the tree builder lowered the mean by
+  more than 10 ps at the tree stage. The records in `runs/signoff.csv`
+  keep Release 1.0's power and the partition's wire length until a
+  release build renews them. No `--release` run, hand-off or further
+  M4.S.2 draw (`--seed`) was made for 1.1, and the integration notes keep
+  Release 1.0's clock and power figures. `scripts/bank_pin_windows.tcl`
+  and `.py` list the 100 windows of the top that hold a bank signal pin
+  beside a bank supply pin, for those draws; one top draw covers about a
+  fifth of the die.
+- The top's ECO detailed route takes 25 to 40 min an attempt and stopped
+  once in each of `clean_build_6` and `clean_build_7` on a pin without
+  access point; with a second top routing beside it, it ran out of the
+  machine's 48 GB (about 28 GB each).
 - M4.S.2 at the top (`signoff/pending`, `tool:`): each partition bar lies on
   a bank supply pin, which the bank's abstract ends 24 nm from a signal pin
   at the same height, so the routed wire on that pin reads 36 nm from the
@@ -178,6 +200,10 @@ Open:
 - 106 registers (`u_arbiter/grant_record0`) load only the scan chain in
   Release 1.0; the RTL of `76edda4` removes them, and no build of it is
   signed off yet.
+- Mutant 17 of the top's draw (one bit of the partition's feature stage
+  comparison stuck at 0) survives the locked bench; `make
+  check-feature-delay`, which flips every bit of that comparison alone,
+  catches it (`runs/feature_gates_1.rst`).
 - The locked limits carry the first estimates' size ceilings (`cells`
   34,000 for the top, 46,000 for the partition); the top's 37,204 cells lie
   above its ceiling and within sign-off's bar of 1.5 times it.
@@ -209,7 +235,7 @@ Murphi models need Debian's `rumur` package.
 
 | Command | Function |
 |---|---|
-| `make ci` | the test command: lock, design and bench of both levels, mutants and coverage of the top, the clock gating checks, the partition through placement, early sign-off of both levels, floorplan check |
+| `make ci` | the test command: lock, design and bench of both levels, mutants and coverage of the top, the clock gating checks, the feature write delay check and its fault case, the partition through placement, early sign-off of both levels, floorplan check |
 | `make signoff` | both levels from a clean checkout to GDS and views, a whole `signoff run` of each, and the project's own checks |
 | `make views` | the views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) under `build/LEVEL/views/` |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off folder `build/handoff/` with stand-alone SDC files and its `MANIFEST` |
