@@ -94,8 +94,19 @@ partition's registers.
   buffers; the top's is +31.4 ps, on internal projection paths repaired to
   the flow's margin of 20 ps.
 
-5. Not Done
-===========
+5. M4.S.2 Windows
+=================
+
+``scripts/bank_pin_windows.tcl`` found 152 bank signal pins on M4 at the
+height of a bank supply pin and within 0.1 um of it in the partition, which
+fall in 100 of the top's 756 windows over the four instances.
+``scripts/bank_pin_windows.py`` placed 151 of the 152 windows of this
+build's top ``drc`` draw (one holds no cells); 136 lie between x = 150 and
+400 um, 9 over the partitions' x ranges, and none is a target window. No
+further ``--seed`` draw was run.
+
+6. Not Done
+============
 
 No hand-off, ``--release`` run or further M4.S.2 draw was made on this
 build, since it misses targets and its records are not renewed. The

@@ -8,7 +8,8 @@ PINS and INSTANCES come from scripts/bank_pin_windows.tcl. Sign-off's deck
 tiles the die into windows of about 10 um (ceil(width / 10) by
 ceil(height / 10), equal sizes) and checks a draw of them; each drawn window
 is a clip of the GDS (DRC_DIR/windowN.gds), whose window is read from the
-centre of its clipped M2 shapes (layer 21/0... as read). Prints the target
+centre of its shapes on GDS layer 21/0, which the clip cuts at the window's
+edges (the row rails of layers 19 and 20 run past them). Prints the target
 windows, the draw of each run, and the windows that no run drew. Exits 1
 when an input holds nothing.
 """
@@ -70,14 +71,19 @@ def main():
             print(f"bank pin windows: FAIL, no window clips in {run}")
             return 1
         drawn = set()
+        unplaced = 0
         for path in files:
             layout = db.Layout()
             layout.read(path)
             box = db.Region(layout.top_cell().begin_shapes_rec(layout.layer(21, 0))).bbox().to_dtype(layout.dbu)
             if box.empty():
-                print(f"bank pin windows: FAIL, {path} has no M2 shapes to place it")
-                return 1
+                # A window with no cells, over a top bank: it holds no
+                # partition pin, and is counted apart.
+                unplaced += 1
+                continue
             drawn.add(window(box.center().x, box.center().y))
+        if unplaced:
+            print(f"{run}: {unplaced} windows without cells (layer 21/0), not placed")
         drawn_by[run] = drawn
         hit = sorted(set(targets) & drawn)
         print(f"{run}: {len(files)} windows drawn, {len(hit)} of the {len(targets)} target windows")

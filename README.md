@@ -169,8 +169,11 @@ Open:
   M4.S.2 draw (`--seed`) was made for 1.1, and the integration notes keep
   Release 1.0's clock and power figures. `scripts/bank_pin_windows.tcl`
   and `.py` list the 100 windows of the top that hold a bank signal pin
-  beside a bank supply pin, for those draws; one top draw covers about a
-  fifth of the die.
+  beside a bank supply pin, for those draws. Read on the default draw of
+  `clean_build_7`'s top (152 windows), it placed 151 windows, 136 of them
+  between x = 150 and 400 um, and none of the 100 target windows: the
+  top's draws seem to take few windows inside the partitions, so more
+  `--seed` draws may never reach them. Only that one draw was read.
 - The top's ECO detailed route takes 25 to 40 min an attempt and stopped
   once in each of `clean_build_6` and `clean_build_7` on a pin without
   access point; with a second top routing beside it, it ran out of the
