@@ -7,7 +7,7 @@ Run clean_build_7: Third Build of Release 1.1
 
 ``make -j2 signoff`` ran at commit ``0eae3fe`` with an empty build folder,
 in a checkout outside the project's own folder (so sign-off's ``lock``
-reads N/A; ``signoff lock`` passes at the head), from 23:28 to about 03:00.
+reads N/A; ``signoff lock`` passes at the head), from 23:28 to 03:02 (3 h 34 min), exit status 2.
 It holds everything of ``clean_build_6`` and the ECO's removal of hold
 buffers on the partition's worst setup paths (``0eae3fe``). Its first hour
 shared the machine with ``clean_build_6``. The top's first ECO
@@ -109,6 +109,18 @@ further ``--seed`` draw was run.
 ============
 
 No hand-off, ``--release`` run or further M4.S.2 draw was made on this
-build, since it misses targets and its records are not renewed. The
-checks of ``own-checks`` ran inside ``make signoff``; their results are
-those of the build's log as read at the end of the run.
+build, since it misses targets and its records are not renewed.
+
+7. Own Checks
+=============
+
+The own checks ran inside ``make signoff`` (``make -k own-checks``), read in
+its log. ``make`` ended at 03:02 with status 2, from the two sign-off
+verdicts and flat timing.
+
+- Flat timing: the three misses of section 3.
+- Passed: scan shift of both levels (4 and 24 chains of 449 flops each),
+  four-state (RTL, partition and top), Vt mix (SLVT 10.5% of 18,346 cells
+  and 12.0% of 43,195, against 1.0's 10.8% and 12.1%), functional drivers
+  (79,843 pins), both floorplan checks, bump feed points, pad markers (no
+  M4.S.2 marker), ``check-feature-delay``.
