@@ -6,7 +6,9 @@ set report $out_dir/reports/$stage
 set block [ord::get_db_block]
 
 # Constraint coverage
-# An unconstrained endpoint or an unclocked register fails the stage.
+# An unconstrained endpoint, an unclocked register, a combinational loop or a
+# generated clock without a source fails the stage, after the stage's figures
+# are written (end of this file).
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set setup_check [sta::redirect_string_end]
@@ -87,6 +89,19 @@ set handle [open $report.summary.rpt w]
 puts $handle $summary
 close $handle
 
-if {[regexp {unconstrained endpoints|no clock|combinational loop} $setup_check]} {
-  error "check_setup: [string trim $setup_check]"
+# check_setup writes one warning for each check that finds anything, worded
+# by its count ("There is 1 unconstrained endpoint.", "There are 2
+# unconstrained endpoints."), and lists the objects under it, indented. Every
+# such warning fails the stage, and so does a line of any other form.
+set setup_faults {}
+foreach line [split $setup_check \n] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count what]} {
+    lappend setup_faults "$count $what"
+  } elseif {![regexp {^\s+\S} $line] || ![llength $setup_faults]} {
+    lappend setup_faults "unread line: $line"
+  }
+}
+if {[llength $setup_faults]} {
+  error "check_setup: [join $setup_faults {; }] (see $report.check_setup.rpt)"
 }
