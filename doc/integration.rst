@@ -152,8 +152,8 @@ Port group                        Dir   Max / min (ps)     Register at the block
 ================================  ====  =================  =====================================================
 
 Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driving each pin and outputs
-with a load of 5 fF. ``load_valid`` and ``load_config`` are the one
-exception to registered inputs (interface specification, section 2.3).
+with a load of 5 fF. The inputs that reach a register through logic as well
+are listed in interface specification section 1.
 
 The project's constraints find the reference register through the
 sign-off command's procedures when they are read. The handed-off SDC files
@@ -211,7 +211,10 @@ Port                              During reset                              Firs
 
 The staging set is cleared by reset, so a load source that streams through
 a reset of one lifter must send every configuration packet again before the
-next tile-origin packet (interface specification, section 4).
+next tile-origin packet (interface specification, section 4). After a reset
+of one lifter alone the voxel sums of the frame in progress are incomplete,
+since the results of grants in P - 8 to P - 1 add zero and loaded tiles are
+not walked, so that frame must be discarded.
 
 7. Scan
 =======

@@ -7,7 +7,9 @@ Leolark-OCL Interface Specification
 
 The ports of ``ocl_lifter`` are listed below for ``CHANNELS`` = 4. Every
 output is driven from a register and every input is captured in a register
-before any logic. Cycle numbers count rising edges of ``clk``. A transfer on
+before any logic, except that ``load_valid``, ``load_config`` and ``rst_n``
+also reach the ``load_ready`` register, and ``rst_n`` the grant register,
+directly. Cycle numbers count rising edges of ``clk``. A transfer on
 the load stream happens in a cycle in which ``load_valid`` and ``load_ready``
 are both high.
 
@@ -38,14 +40,14 @@ A pixel beat (``load_config`` low) carries two vertically adjacent pixels of
 one column. The fields are listed below; in general a pixel is
 ``32 * CHANNELS + 128`` bits wide.
 
-===========================  ====================================================
-Bits                         Field
-===========================  ====================================================
-``[255:0]``                  pixel 0, even row
-``[511:256]``                pixel 1, odd row
-pixel ``[8c+7:8c]``          INT8 feature of channel c, 0 to 15
-pixel ``[128+4n+3:128+4n]``  4-bit depth code of bin n, 0 to 31
-===========================  ====================================================
+=============================================  ======================================
+Bits                                           Field
+=============================================  ======================================
+``[255:0]``                                    pixel 0, even row
+``[511:256]``                                  pixel 1, odd row
+pixel ``[8c+7:8c]``                            INT8 feature of channel c, 0 to 15
+pixel ``[32*CHANNELS+4n+3:32*CHANNELS+4n]``    4-bit depth code of bin n, 0 to 31
+=============================================  ======================================
 
 Channel c belongs to partition ``c div CHANNELS``, so the feature fields of
 partition p lie directly above it. Beat k of a tile (k = 0 to 511) carries
@@ -54,8 +56,9 @@ column ``k mod 64`` of row pair ``k div 64``.
 2.2 Configuration Packets
 -------------------------
 
-A configuration beat (``load_config`` high) uses only the two depth fields,
-word A = ``load_data[255:128]`` and word B = ``load_data[511:384]``, so
+A configuration beat (``load_config`` high) uses only the two depth fields:
+word A is the depth field of pixel 0 and word B that of pixel 1
+(``load_data[255:128]`` and ``load_data[511:384]`` at ``CHANNELS`` = 4), so
 configuration never needs the wires above the partitions. The packet type is
 ``B[2:0]`` and every unlisted bit is ignored.
 
@@ -85,11 +88,9 @@ is open and the next buffer to load is EMPTY. Its next state is formed from
 the state after the current cycle, so a beat accepted in cycle t (the 512th
 beat of a tile, say) and a buffer released in cycle t are both seen in cycle
 t + 1. For that reason ``load_valid`` and ``load_config`` reach the
-``load_ready`` register directly, besides their input register, which is the
-one exception to registered inputs. It is low in every cycle in which the
-internal reset is asserted. While
-no tile is open and the next buffer is not EMPTY, configuration beats wait as
-well.
+``load_ready`` register directly, besides their input register (section 1). It
+is low in every cycle in which the internal reset is asserted. While no tile
+is open and the next buffer is not EMPTY, configuration beats wait as well.
 
 The load stream has the outcomes below wherever requests meet.
 
@@ -213,15 +214,18 @@ Port               Width  Dir  Edge         Function
 ``sample_valid``   2      in   west         lane s has a sample, launched in G + 2
 ``sample_corner``  6      in   west         ``[3s+2:3s]`` is lane s's base bank, launched in G + 2
 ``sample_weight``  64     in   west         ``[32s+8c+7:32s+8c]`` is weight c of lane s, launched in G + 4
-``feature_data``   64     in   north        this partition's feature fields of the beat on the pins
-``result_data``    128    out  south        ``[64s+16c+15:64s+16c]`` is local channel c of lane s
+``feature_data``   64     in   north        ``16*CHANNELS`` bits; ``[8*CHANNELS*p+8c+7:8*CHANNELS*p+8c]`` is local channel c of pixel p
+``result_data``    128    out  south        ``32*CHANNELS`` bits; ``[16*CHANNELS*s+16c+15:16*CHANNELS*s+16c]`` is local channel c of lane s
 =================  =====  ===  ===========  ========================================================
 
-``feature_data[31:0]`` is the partition's slice of pixel 0 and
-``feature_data[63:32]`` that of pixel 1. A load write to bank b takes pixel
-``b[2]`` of the beat that was on ``feature_data`` five cycles before the
-command reached the partition's command register. A partition's lane s of
-``result_data`` is zero when lane s had no sample.
+``feature_data`` carries this partition's feature fields of the beat on the
+pins: its low half is the partition's slice of pixel 0 and its high half that
+of pixel 1 (``[31:0]`` and ``[63:32]`` at ``CHANNELS`` = 4). A load write to
+bank b takes pixel ``b[2]`` of the beat that was on ``feature_data`` five
+cycles before the command reached the partition's command register. The write
+delay runs on through reset, and a command launched in the cycle before the
+first reset cycle still writes. A partition's lane s of ``result_data`` is
+zero when lane s had no sample.
 
 A command carries one access for each bank, so requests can meet on a bank
 only as listed below. The top sends only the allowed cases.

@@ -329,7 +329,7 @@ and issues in order.
 #. A mark at head 0 is consumed alone. Its buffer becomes EMPTY.
 #. Head 0 issues on lane 0 unless one of its banks is reserved by the load beat
    in the arbiter, or the tile-gap rule below holds it.
-#. Head 1 issues on lane 1 only when head 0 issues, head 1 is a sample, and
+#. Head 1 issues on lane 1 exactly when head 0 issues, head 1 is a sample, and
    each of its banks is either unused by head 0 and unreserved, or used by
    head 0 at the same address, in which case the two reads merge.
 #. A head that does not issue stays at the head and is tried again in the next
