@@ -54,6 +54,9 @@ builds were made from an empty build folder:
   +31.4 ps, partition setup +32.5 ps; both levels pass every check but
   `record` (power and wire length, which 1.1 moves; the top's `levels`
   follows the partition's verdict); flat timing misses three port groups.
+- `clean_build_8` (`a2a5d87`, `runs/stage_check_1.rst`): the first build
+  whose stages fail on a single unconstrained endpoint. Its sign-off
+  verdicts, figures and own checks equal `clean_build_7`'s.
 
 Against the 1.1 targets, power (155.8 mW), top insertion (400 ps), skew
 (100 ps), top setup (+38.6 ps) and flat timing are still missed, so no
@@ -116,6 +119,14 @@ RTL change names its reason in the commit message.
 ## What is closed and what is open
 
 Closed:
+- Stage constraint check (`runs/stage_check_1.rst`): from `a2a5d87` each
+  stage of the flow fails on every warning of `check_setup`, one
+  unconstrained endpoint as several, and on unclocked register pins,
+  loops, generated clocks without a source and unread lines. Seen failing
+  on a stage with exactly one unconstrained endpoint. `clean_build_8`
+  carries it; the 16 stage reports of `clean_build_8` and of Release 1.0
+  rebuilt at `3a92897` hold no warning, so no constraint and no layout
+  changed.
 - Clean build (`runs/clean_build_3.rst`): `make signoff` at `3a92897` from
   an empty build folder built both levels in 4 h 11 min and exited 0:
   partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks; every own
@@ -165,15 +176,15 @@ Open:
   cost insertion, and no setting of the tree builder lowered the mean by
   more than 10 ps at the tree stage. The records in `runs/signoff.csv`
   keep Release 1.0's power and the partition's wire length until a
-  release build renews them. No `--release` run, hand-off or further
-  M4.S.2 draw (`--seed`) was made for 1.1, and the integration notes keep
+  release build renews them. No `--release` run or hand-off was made for
+  1.1, and the integration notes keep
   Release 1.0's clock and power figures. `scripts/bank_pin_windows.tcl`
   and `.py` list the 100 windows of the top that hold a bank signal pin
   beside a bank supply pin, for those draws. Read on the default draw of
   `clean_build_7`'s top (152 windows), it placed 151 windows, 136 of them
-  between x = 150 and 400 um, and none of the 100 target windows: the
-  top's draws seem to take few windows inside the partitions, so more
-  `--seed` draws may never reach them. Only that one draw was read.
+  between x = 150 and 400 um, and none of the 100 target windows. The
+  default and two `--seed` draws of `clean_build_8` took 7 of them
+  (`runs/pad_markers_1.rst`).
 - The top's ECO detailed route takes 25 to 40 min an attempt and stopped
   once in each of `clean_build_6` and `clean_build_7` on a pin without
   access point; with a second top routing beside it, it ran out of the
@@ -182,12 +193,12 @@ Open:
   a bank supply pin, which the bank's abstract ends 24 nm from a signal pin
   at the same height, so the routed wire on that pin reads 36 nm from the
   bar in the top's run, which draws no bank pin inside a partition's GDS
-  (10 markers in `top_signoff_6`). Tried again in `clean_build_3`: no marker
-  in the 152 of 756 windows drawn. In `clean_build_2` the windows drawn held
-  no M4 at the spot of `top_signoff_6`'s markers; the windows of
-  `clean_build_3` were not read for that spot. Since the bars' geometry is
-  unchanged, the row stays. `make check-pad-markers` stands in. No bar
-  shape passes both levels' runs (`runs/sampler_bars_1.rst`).
+  (10 markers in `top_signoff_6`). The default draw (152 of 756 windows)
+  held no marker in `clean_build_2`, 3, 4, 7 and 8; the `--seed 1` and
+  `--seed 2` draws of `clean_build_8`'s top read 43 and 54 markers, every
+  one on a bank pin (`runs/pad_markers_1.rst`), so the row stays. `make
+  check-pad-markers` stands in. No bar shape passes both levels' runs
+  (`runs/sampler_bars_1.rst`).
 - Smallest flat margins are small: `scan_in*` hold of `u_sampler3` 1.4 ps,
   of `u_sampler0` 2.6 ps, feature setup 2.3 ps, `rst_n` setup 2.6 ps, in
   both modes. The outer partitions' feed lines have no faster cell left, so
