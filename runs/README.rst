@@ -191,9 +191,10 @@ and builds the partition alone with them (``feature_gates_1.rst``).
 ``clean_build_6`` (``1009c7e``) was stopped in the top's ECO, and its row
 gives the partition's sign-off (``clean_build_6.rst``). ``clean_build_7``
 (``0eae3fe``) is the third build of Release 1.1: 160.25 mW, not a release
-(``clean_build_7.rst``). ``stage_check_1`` shows the stage constraint check failing on one
-unconstrained endpoint and reads the stage reports of ``clean_build_8``
-(``make signoff`` at ``a2a5d87``, the first build with that check, whose
-figures equal ``clean_build_7``'s) and of Release 1.0 rebuilt at
-``3a92897`` to its final stage (``stage_check_1.rst``). ``pad_markers_1`` draws other DRC windows of ``clean_build_8``'s top:
-43 and 54 M4.S.2 markers, all on bank pins (``pad_markers_1.rst``).
+(``clean_build_7.rst``). ``stage_check_1`` shows the stage constraint check
+failing on one unconstrained endpoint and reads the stage reports of
+``clean_build_8`` (``make signoff`` at ``a2a5d87``, the first build with that
+check, whose figures equal ``clean_build_7``'s) and of Release 1.0 rebuilt at
+``3a92897`` to its final stage (``stage_check_1.rst``). ``pad_markers_1``
+draws other DRC windows of ``clean_build_8``'s top: 43 and 54 M4.S.2 markers,
+all on bank pins (``pad_markers_1.rst``).

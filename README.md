@@ -37,7 +37,7 @@ port group inside its budget in all four instances
 of `make check-handoff` (`runs/handoff_3.rst`).
 
 Release 1.1, which lowers the block's power at the same function, outline,
-pins, clock, modes and budgets, is under way and not signed off. Three
+pins, clock, modes and budgets, is under way and not signed off. Four
 builds were made from an empty build folder:
 
 - `clean_build_4` (`b40fe48`, `runs/clean_build_4.rst`): the flow's `shift`
